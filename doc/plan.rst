@@ -1,0 +1,317 @@
+Cuanza-HLC specification
+========================
+
+Cuanza-HLC compresses hyperspectral image lines without loss. It takes 16-bit
+samples band-interleaved by line from a pushbroom spectrometer's readout FPGA,
+predicts each sample from the previous band through per-band lookup tables,
+and sends a range-coded stream of 24-bit words to the satellite's mass memory.
+The chip is built in IHP SG13G2 with an 85 MHz core clock, ten SRAM macros and
+a ring of 78 pads, and is implemented flat as one level, ``cuanza``.
+
+The top module with pads is ``cuanza_chip``. It holds the pad cells and the
+core, ``cuanza_core``. The port list and the register map are given in the
+interface description (doc/interface.rst); this document defines the function
+bit-exactly and derives the main sizes.
+
+Image format
+------------
+
+A frame is ``NY`` lines. Each line carries ``NZ`` bands of ``NX`` columns, band
+0 first, column 0 first within each band. The sample at line ``y``, band ``z``
+and column ``x`` is written ``s(y,z,x)``. The limits are:
+
+===========  ==========  ==========================
+parameter    range       register field
+===========  ==========  ==========================
+``NX``       1 to 1,024  ``NX_MINUS1[9:0]``
+``NZ``       1 to 128    ``NZ_MINUS1[6:0]``
+``NY``       1 to 65,536 ``NY_MINUS1[15:0]``
+===========  ==========  ==========================
+
+``in_first`` marks ``s(y,0,0)``, the first sample of each line.
+
+Prediction
+----------
+
+Band 0 is predicted from its left neighbour: ``pred = s(y,0,x-1)``, and 0 at
+``x = 0``.
+
+Every other band ``z`` is predicted from the co-located sample of band
+``z-1`` of the same line, ``p = s(y,z-1,x)``, through a lookup table that
+belongs to band ``z``.
+
+Key
+  ``key = p[15:8] ^ p[7:0]`` (8 bits).
+
+Table entry
+  Band ``z`` owns 256 entries, one per key. An entry holds two values ``v0``
+  and ``v1``, the most recent and the one before it. All entries are zero at
+  the start of a frame.
+
+Local gain
+  ``S_cur`` is the sum of ``s(y,z,x-i)`` and ``S_prev`` the sum of
+  ``s(y,z-1,x-i)`` for ``i`` = 1 to 4, counting only columns ``x-i >= 0``.
+  Both are 18-bit numbers, and both are 0 at ``x = 0``.
+
+Selection
+  If ``v0 = 0`` and ``v1 = 0`` the entry is empty and ``pred = p``. Otherwise
+  ``d0 = |v0 * S_prev - p * S_cur|`` and ``d1 = |v1 * S_prev - p * S_cur|``
+  are formed exactly (35-bit signed differences), and ``pred = v1`` if
+  ``d1 < d0``, else ``pred = v0``. No division is needed, because comparing
+  ``|v - p * S_cur / S_prev|`` is the same as comparing the scaled distances.
+
+Update
+  After the sample is predicted, its entry becomes ``v0 = s``, ``v1 = v0``
+  (the old ``v0``). The updates are applied in input order, so the result of
+  every prediction is the one of a table that is updated after every sample.
+
+Residual and class
+------------------
+
+The residual is taken modulo 2\ :sup:`16`: ``e`` is ``(s - pred) mod 65536``
+read as a signed 16-bit number, so ``-32768 <= e <= 32767``, and the decoder
+recovers ``s = (pred + e) mod 65536``.
+
+With ``a = |e|`` (0 to 32,768), the magnitude class ``k`` is 0 for ``a = 0``
+and the bit length of ``a`` otherwise (1 to 16). A class ``k >= 1`` carries
+``n = k`` raw bits ``v``: the sign (1 for ``e < 0``) as the most significant
+bit, followed by the ``k-1`` bits of ``a`` below its leading one. Class 0
+carries no raw bits. Class 17 ends a frame and carries no raw bits.
+
+Context
+  The context ``m`` of a sample is 0 at ``x = 0``. Otherwise it is
+  ``min(kp >> 1, NUM_CONTEXTS - 1)``, where ``kp`` is the class of
+  ``s(y,z,x-1)``. The end of a frame (class 17) takes the context that a
+  sample after the last one would take. ``NUM_CONTEXTS`` is a parameter of
+  4 to 8, and is 6 in this design.
+
+Frequency model
+---------------
+
+Each context holds 17 stored counts ``c[1]`` to ``c[17]`` of 12 bits, with
+``c[0] = 0`` and ``c[18] = 4078`` fixed. The cumulative count of class ``k``
+is ``C[k] = c[k] + k``, so that ``C[18] = 4096`` and every class keeps a
+frequency ``f[k] = C[k+1] - C[k]`` of at least 1. At the start of a frame
+every context is set to ``c[j] = 226 * j`` for ``j`` = 0 to 17.
+
+After a symbol of class ``k`` is coded in context ``m``, that context alone is
+updated, for ``j`` = 1 to 17:
+
+- ``c[j] = c[j] - (c[j] >> 4)`` where ``j <= k``
+- ``c[j] = c[j] + ((4078 - c[j]) >> 4)`` where ``j > k``
+
+The total never changes, so no rescaling is needed, and each stored count is
+updated on its own, so the update fits in one cycle. Both rules keep the
+counts in order.
+
+Range coder
+-----------
+
+The coder state is a 24-bit range ``R`` and a 24-bit ``low``. At the start of
+a frame ``R = 0xFFFFFF`` and ``low = 0``, and the emitted stream ``E`` is
+empty. ``R`` is kept normalized (bit 23 set) after every symbol.
+
+A symbol of class ``k`` with ``n`` raw bits of value ``v`` is coded as follows:
+
+1. ``r = R >> 12`` (12 bits, 2,048 to 4,095), ``lo = C[k]``, ``f = f[k]``.
+2. ``X = (lo << n) + v * f``, which is below 2\ :sup:`28`.
+3. ``L = (low << n) + r * X``, which is below 2\ :sup:`25+n`.
+4. ``R' = r * f``, and ``t`` is the number of leading zeros of ``R'`` as a
+   24-bit number (0 to 12).
+5. The ``n + t + 1`` bits ``L >> (24 - t)`` are added to the stream:
+   ``E = E * 2^(n+t) + (L >> (24 - t))``. The top bit of that number is a
+   carry into the bits already emitted.
+6. ``low = (L << t) mod 2^24`` and ``R = R' << t``.
+
+Steps 2 and 3 code the raw bits in the same step as the class: the interval of
+class ``k`` is widened by ``n`` bits and the raw value picks one of its
+``2^n`` equal parts. The split uses only the top 12 bits of ``R``, so the
+code space lost at each symbol is ``R mod 4096``, below 0.05% of ``R``, which
+keeps the loss well under the 1% that the design allows.
+
+At the end of a frame, class 17 is coded, then the whole of ``low`` is
+flushed (``E = E * 2^24 + low``), and zeros are appended until the length of
+``E`` is a multiple of 24 bits. A frame therefore starts on a word boundary.
+
+The stream is sent as 24-bit words, most significant bit first. Bit 23 of a
+frame's first word is the first bit of ``E``.
+
+Decoding
+  A decoder keeps ``R`` and ``D``, the code value minus ``low`` within the
+  24-bit window. It finds the class ``k`` with ``r * C[k] <= D < r * C[k+1]``,
+  subtracts ``r * C[k]``, reads ``n`` more bits into ``D``, takes
+  ``v = D div R'`` and subtracts ``v * R'``, then shifts ``t`` more bits in.
+  The reference model (model/) holds both the encoder and the decoder.
+
+Data flow and pipeline
+----------------------
+
+All stages run on ``clk``. A global ``stall`` freezes every stage from 0 to
+13: the stages hold their registers and issue no new memory access.
+``stall`` is the OR of the table unit's write-buffer stall and the back end's
+output stall. Bubbles (no valid sample) move through the pipeline like
+samples.
+
+===== =========================== ==========================================
+stage unit                        work
+===== =========================== ==========================================
+0     ``input_fifo``, ``predictor`` read one sample, count band, column and
+                                  line, check framing
+1     ``line_buffer``             read ``p`` from one 1024x16 macro at
+                                  column ``x``, write the sample into the
+                                  other; the two swap at each band
+2     ``predictor``               register ``p`` and the key, bank
+                                  ``key[2:0]``, word ``{z, key[7:4]}``,
+                                  half ``key[3]``; window sums
+3     ``table``                   issue the bank read; the write buffer
+                                  drains into the other banks
+4     ``table``                   half select, bank mux and bypass into the
+                                  candidate registers (loop 1)
+5     ``table``                   the update ``{s, v0}`` enters the write
+                                  buffer at the end of the stage
+5-7   ``selector``                the two scaled distances and the choice
+8     ``residual``                residual, class, raw bits, context
+9     ``model``                   read ``C[k]`` and ``C[k+1]`` and update the
+                                  context (loop 2a)
+10    ``coder``                   form ``X`` and ``f``
+11    ``coder``                   range and low update, renormalize (loop 2b)
+12-13 ``packer``                  carry resolution, 24-bit words into the
+                                  output FIFO
+===== =========================== ==========================================
+
+Table memory
+  Eight banks of 2,048 x 64 bits. Bank ``key[2:0]``, word ``{z, key[7:4]}``
+  (11 bits). A word holds the two entries with ``key[3]`` = 0 and 1,
+  interleaved bit by bit: bit ``2*i + h`` belongs to the entry with
+  ``key[3] = h``, where bits 0 to 15 of an entry are ``v0`` and bits 16 to
+  31 are ``v1``. An update writes one entry under the bit mask.
+
+Write buffer
+  Four entries, each an address (bank, word, half) and a value. The update of
+  the sample in stage 5 enters it at the end of stage 5. An update to an
+  address that the buffer already holds overwrites that entry in place, so a
+  run of one key never fills the buffer. In every cycle, each bank that stage
+  3 is not reading takes its oldest buffered entry. When the update in stage
+  5 needs a new entry and all four are taken, ``stall`` rises; a stalled stage
+  3 issues no read, so every bank can drain and the stall lasts one cycle.
+
+Candidate bypass
+  The candidates of the sample in stage 4 are taken, newest first, from the
+  update of the sample in stage 5 if it has the same address, then from a
+  buffered entry with the same address, then from the bank. The candidate
+  registers load only when the pipeline advances.
+
+Stall in stage 4
+  When ``stall`` rises, the sample in stage 4 has its bank data on the bank
+  outputs, but the write buffer may drain an update of its entry during the
+  stall. In the first stalled cycle the candidates of stage 4, taken after
+  the bypass, are saved in a 32-bit holding register, and on release the
+  candidate registers load from it. The held sample in stage 3 issues its
+  read again in the cycle that the pipeline moves.
+
+Sample order
+  Band 0 samples skip the table: they neither read nor update it.
+
+Frame control
+-------------
+
+A frame starts when ``START`` is written over SPI. The start is accepted only
+when no frame is active, the write buffer is empty and the memory BIST is idle
+(from the acceptance of a BIST start until ``A_BIST_EN`` is low again and its
+guard cycle has passed). Otherwise it is refused and ``START_REFUSED`` is set.
+On acceptance the configuration is copied into shadow registers, so writes
+during a frame take effect at the next one, the coder and model are reset, and
+the table unit clears all eight banks in 2,048 cycles.
+
+Input samples that arrive before the clear has ended are read from the input
+FIFO and discarded. After that, samples are still discarded until one carries
+``in_first``; that sample is ``s(0,0,0)``. Every discarded sample is counted.
+Samples that arrive while no frame is active are discarded and counted too.
+
+Within a frame the core keeps its own band, column and line counters.
+``in_first`` high on any sample but ``s(y,0,0)``, or low on ``s(y,0,0)``, is a
+framing error: ``FRAMING_ERROR`` is set and counted, and the sample is coded
+where the counters place it.
+
+After ``s(NY-1,NZ-1,NX-1)`` the end symbol is coded and the coder flushes. The
+frame stays active until the last word of the frame is in the output FIFO.
+
+Input port
+----------
+
+``in_data``, ``in_valid`` and ``in_first`` are captured at both edges of
+``in_clk``, the rising edge first. A pair of samples is written into the
+asynchronous FIFO (16 entries of two samples, Gray pointers) at the falling
+edge that takes the second one; a half without ``in_valid`` is written as
+empty and skipped by the reader. A pair that finds the FIFO full is dropped,
+and its valid samples are counted as overflow. The core reads one sample a
+cycle.
+
+Output port
+-----------
+
+A word moves at an ``out_clk`` rising edge where ``out_valid`` and
+``out_ready`` are both high. ``out_clk`` is ``clk`` forwarded through a
+clock-as-data cell beside its pad. ``out_ready`` drives only the select of a
+2:1 hold mux in front of each output register, so no word is lost when it
+falls.
+
+SPI
+---
+
+``spi_sclk`` runs only during a transfer. A transfer is 24 bits, most
+significant first: a write flag (1 writes), a 7-bit address and 16 data bits.
+MOSI is sampled on the rising edge. MISO changes on the rising edge after the
+master's sample: for a read, the first data bit is driven after the rising
+edge that takes the last address bit, and the master samples it at the next
+rising edge.
+
+The shift register is reset asynchronously by ``rst_n`` low or ``spi_cs_n``
+high. At the 24th rising edge of a write, the address, the data and a request
+toggle are stored in flops that only ``rst_n`` resets, so raising
+``spi_cs_n`` right after the last edge cannot erase the write before it
+crosses to ``clk``. The toggle crosses through a synchronizer, and the write
+takes effect in the ``clk`` domain three to four cycles later.
+
+Status is read from snapshot registers that the ``clk`` domain refreshes only
+while ``spi_cs_n`` (synchronized) is high, so they are stable during a
+transfer.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and releases through a synchronizer in the
+``clk`` and ``in_clk`` domains. Its minimum length is 100 ns. After it rises,
+``in_clk`` must give at least 4 rising edges with ``in_valid`` low before the
+first sample, and ``spi_cs_n`` must stay high for at least 100 ns.
+
+A soft reset (``SOFT_RESET``) clears the pipeline, the FIFOs, the frame state
+and the status flags in the ``clk`` domain, and ends an active frame without
+flushing it. It keeps the configuration.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Memory BIST
+-----------
+
+``BIST_START`` is accepted only with no frame active, the write buffer empty
+and no BIST running; otherwise ``BIST_REFUSED`` is set. The controller runs
+March C- on all ten macros at once through their BIST ports:
+``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``, ``down(r0,w1)``, ``down(r1,w0)``,
+``up(r0)`` over 2,048 addresses (the 1,024-word macros skip the upper
+half). Each wrapper compares the full read word beside its macro and keeps a
+sticky fail flag. ``BIST_FAIL`` reports the ten flags: bits 0 to 7 for banks
+0 to 7 and bits 8 and 9 for the two line buffers.
+
+The macros forbid any access in the cycle before and after ``A_BIST_EN``
+changes, so each wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle
+on each side of every change.
+
+Test
+----
+
+With ``test_mode`` high, ``clk`` drives the ``in_clk`` and ``spi_sclk``
+domains, the clock gates' test enable is high, and the reset synchronizers are
+bypassed so that ``rst_n`` controls every reset. Three scan chains of about
+equal length cover every flop but the spare cells. The ``scan_out`` ports are
+tied low in the RTL and stitched after placement.

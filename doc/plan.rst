@@ -59,6 +59,9 @@ Selection
   are formed exactly (35-bit signed differences), and ``pred = v1`` if
   ``d1 < d0``, else ``pred = v0``. No division is needed, because comparing
   ``|v - p * S_cur / S_prev|`` is the same as comparing the scaled distances.
+  At ``x = 0`` both distances are 0, so ``pred = v0``. There is no valid bit:
+  an entry written only with zero samples stays empty, and an entry written
+  once offers ``v1 = 0`` as a candidate.
 
 Update
   After the sample is predicted, its entry becomes ``v0 = s``, ``v1 = v0``
@@ -81,8 +84,9 @@ carries no raw bits. Class 17 ends a frame and carries no raw bits.
 Context
   The context ``m`` of a sample is 0 at ``x = 0``. Otherwise it is
   ``min(kp >> 1, NUM_CONTEXTS - 1)``, where ``kp`` is the class of
-  ``s(y,z,x-1)``. The end of a frame (class 17) takes the context that a
-  sample after the last one would take. ``NUM_CONTEXTS`` is a parameter of
+  ``s(y,z,x-1)``. The end symbol (class 17) is coded in context
+  ``min(kp >> 1, NUM_CONTEXTS - 1)`` with ``kp`` the class of
+  ``s(NY-1,NZ-1,NX-1)``; the rule for ``x = 0`` does not apply to it. ``NUM_CONTEXTS`` is a parameter of
   4 to 8, and is 6 in this design.
 
 Frequency model
@@ -120,7 +124,8 @@ A symbol of class ``k`` with ``n`` raw bits of value ``v`` is coded as follows:
    24-bit number (0 to 12).
 5. The ``n + t + 1`` bits ``L >> (24 - t)`` are added to the stream:
    ``E = E * 2^(n+t) + (L >> (24 - t))``. The top bit of that number is a
-   carry into the bits already emitted.
+   carry into the bits already emitted. A carry can pass through any number
+   of emitted ones, but never past the first bit of the frame.
 6. ``low = (L << t) mod 2^24`` and ``R = R' << t``.
 
 Steps 2 and 3 code the raw bits in the same step as the class: the interval of
@@ -132,6 +137,9 @@ keeps the loss well under the 1% that the design allows.
 At the end of a frame, class 17 is coded, then the whole of ``low`` is
 flushed (``E = E * 2^24 + low``), and zeros are appended until the length of
 ``E`` is a multiple of 24 bits. A frame therefore starts on a word boundary.
+
+``E`` is a bit string: its length grows by ``n + t`` at each symbol and by 24
+at the flush, and leading zeros count.
 
 The stream is sent as 24-bit words, most significant bit first. Bit 23 of a
 frame's first word is the first bit of ``E``.
@@ -190,9 +198,12 @@ Write buffer
   Four entries, each an address (bank, word, half) and a value. The update of
   the sample in stage 5 enters it at the end of stage 5. An update to an
   address that the buffer already holds overwrites that entry in place, so a
-  run of one key never fills the buffer. In every cycle, each bank that stage
+  run of one key never fills the buffer. If that entry is written to its
+  bank in the same cycle, it stays in the buffer with the new value. In every
+  cycle, each bank that stage
   3 is not reading takes its oldest buffered entry. When the update in stage
-  5 needs a new entry and all four are taken, ``stall`` rises; a stalled stage
+  5 needs a new entry and all four are taken at the start of the cycle,
+  before that cycle's writes, ``stall`` rises; a stalled stage
   3 issues no read, so every bank can drain and the stall lasts one cycle.
 
 Candidate bypass

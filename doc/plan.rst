@@ -87,7 +87,8 @@ Context
   ``s(y,z,x-1)``. The end symbol (class 17) is coded in context
   ``min(kp >> 1, NUM_CONTEXTS - 1)`` with ``kp`` the class of
   ``s(NY-1,NZ-1,NX-1)``; the rule for ``x = 0`` does not apply to it. ``NUM_CONTEXTS`` is a parameter of
-  4 to 8, and is 6 in this design.
+  4 to 8. It is 8 in this design, the value that brings the first synthesis
+  nearest to the planned 32,000 cells (28,129 cells at 6 contexts).
 
 Frequency model
 ---------------

@@ -1,6 +1,6 @@
 """Reference model of the Cuanza-HLC compressor: predictor, context model and range coder."""
 
-NUM_CONTEXTS = 6
+NUM_CONTEXTS = 8
 NUM_CLASSES = 18
 END_CLASS = 17
 COUNT_TOTAL = 4096

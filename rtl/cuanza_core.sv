@@ -20,7 +20,7 @@ module cuanza_core (
   output logic [2:0]  scan_out
 );
 
-  localparam int NUM_CONTEXTS = 6;
+  localparam int NUM_CONTEXTS = 8;
 
   // chains are stitched after placement
   assign scan_out = 3'b000;

@@ -1,5 +1,5 @@
 module residual #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,49 @@
+# run from the project root: make -f tests/bist_fault/Makefile bist_fault
+include tools/tools.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERILATOR ?= verilator
+FAULT_DIR := build/bench/bist_fault
+FAULT_MODELS := tests/bist_fault/sram_fault_model.sv tests/bist_fault/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv \
+	tests/bist_fault/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv
+FAULT_SOURCES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(FAULT_MODELS) $(RTL_FILES) tb/spi_master.sv tb/ddr_source.sv \
+	tests/bist_fault/bist_fault_tb.sv
+
+# case: plusargs, with the BIST_FAIL values that the two BIST runs must read
+FAULT_CASES := none bank3 bank6 buffer0 buffer1
+none_ARGS := +expect=000
+bank3_ARGS := +fault=bank3 +fault_runs=1 +expect=008 +expect_second=000
+bank6_ARGS := +fault=bank6 +fault_address=2047 +fault_bit=63 +expect=040
+buffer0_ARGS := +fault=buffer0 +fault_address=0 +fault_bit=15 +expect=100
+buffer1_ARGS := +fault=buffer1 +fault_address=1023 +fault_bit=0 +expect=200
+
+.PHONY: bist_fault bist_fault_verilator guard_check
+
+bist_fault: $(foreach case,$(FAULT_CASES),$(FAULT_DIR)/sim_$(case).passed) guard_check
+
+bist_fault_verilator: $(foreach case,$(FAULT_CASES),$(FAULT_DIR)/verilator_$(case).passed)
+
+# a run passes on exit 0 with BENCH PASS as its last verdict line
+$(FAULT_DIR)/sim_%.passed: $(FAULT_SOURCES)
+	@mkdir -p $(FAULT_DIR)
+	rm -f $@
+	$(SIM) -DFUNCTIONAL --timescale 1ns/1ps $(FAULT_SOURCES) --top bist_fault_tb $($*_ARGS) > $(FAULT_DIR)/sim_$*.log 2>&1 || (tail -20 $(FAULT_DIR)/sim_$*.log; exit 1)
+	grep '^BENCH' $(FAULT_DIR)/sim_$*.log | tail -1 | grep -qx 'BENCH PASS' || (tail -20 $(FAULT_DIR)/sim_$*.log; exit 1)
+	touch $@
+
+$(FAULT_DIR)/obj/Vbist_fault_tb: $(FAULT_SOURCES)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps -DFUNCTIONAL \
+		$(FAULT_SOURCES) --top bist_fault_tb -Mdir $(FAULT_DIR)/obj -j 4 > $(FAULT_DIR)/build.log 2>&1 || (tail -20 $(FAULT_DIR)/build.log; exit 1)
+
+$(FAULT_DIR)/verilator_%.passed: $(FAULT_DIR)/obj/Vbist_fault_tb
+	rm -f $@
+	$< $($*_ARGS) > $(FAULT_DIR)/verilator_$*.log 2>&1 || (tail -20 $(FAULT_DIR)/verilator_$*.log; exit 1)
+	grep '^BENCH' $(FAULT_DIR)/verilator_$*.log | tail -1 | grep -qx 'BENCH PASS' || (tail -20 $(FAULT_DIR)/verilator_$*.log; exit 1)
+	touch $@
+
+# the guard check must flag an access next to an A_BIST_EN change
+guard_check:
+	@mkdir -p $(FAULT_DIR)
+	! $(SIM) --timescale 1ns/1ps $(FAULT_MODELS) tests/bist_fault/guard_check_tb.sv --top guard_check_tb > $(FAULT_DIR)/guard_check.log 2>&1
+	grep -q 'A_BIST_EN change' $(FAULT_DIR)/guard_check.log

@@ -1,0 +1,113 @@
+PNR_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PNR_REPO_DIR := $(abspath $(PNR_FLOW_DIR)/..)
+include $(PNR_REPO_DIR)/tools/pnr_flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_THREADS ?= 4
+PNR_WORK ?= $(PNR_REPO_DIR)/build/pnr
+PNR_NETLIST ?= $(PNR_REPO_DIR)/build/syn/cuanza_chip.v
+PNR_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_func.sdc
+PNR_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/cuanza/base
+PNR_IMAGES = $(PNR_WORK)/images
+
+# The netlist and constraints are copied in here, and the flow is told to take
+# the copies as they are. Otherwise it would redo every stage on each call.
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) WORK_HOME=$(PNR_WORK) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+  -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+
+PNR_KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PNR_LEFS = $(PNR_KIT_LEF)/sg13g2_tech.lef $(PNR_KIT_LEF)/sg13g2_stdcell.lef $(PNR_KIT_LEF)/sg13g2_io.lef \
+  $(PNR_KIT_LEF)/bondpad_70x70.lef $(PNR_KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+  $(PNR_KIT_LEF)/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
+check_floorplan = python3 $(PNR_REPO_DIR)/scripts/check_floorplan.py $(1) --settings $(PNR_FLOW_DIR)/config.mk --lef $(PNR_LEFS)
+check_topmetal2 = python3 $(PNR_REPO_DIR)/scripts/check_topmetal2_spacing.py $(1) --lef $(PNR_LEFS)
+
+define pnr_views
+	ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def VERILOG_FILE=$(PNR_RESULTS)/$(1).v \
+	  $(PNR) -exit $(PNR_FLOW_DIR)/write_views.tcl
+endef
+
+define pnr_image
+	mkdir -p $(PNR_IMAGES)
+	IMAGE_LEFS="$(PNR_LEFS)" IMAGE_DEF=$(PNR_RESULTS)/$(1).def IMAGE_FILE=$(PNR_IMAGES)/$(1)_full.png IMAGE_WIDTH=2000 \
+	  QT_QPA_PLATFORM=offscreen $(PNR_VIEWER) -no_init -exit $(PNR_FLOW_DIR)/layout_image.tcl
+	convert $(PNR_IMAGES)/$(1)_full.png -resize 800x800 -colors 64 $(PNR_IMAGES)/$(1).png
+endef
+
+$(PNR_WORK)/inputs.stamp: FORCE
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOW_DIR)/config.mk
+
+$(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc &: $(PNR_WORK)/inputs.stamp
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+# The flow does not track the hooks that run at the end of a stage, so a
+# changed hook removes the result of its own stage.
+define pnr_hook
+$(PNR_WORK)/$(1).stamp: FORCE
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $$@ $(foreach file,$(3),$(PNR_FLOW_DIR)/$(file).tcl)
+
+$(PNR_RESULTS)/$(2).removed: $(PNR_WORK)/$(1).stamp
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/$(2).odb
+	touch $$@
+
+PNR_INPUTS += $(PNR_RESULTS)/$(2).removed
+endef
+$(eval $(call pnr_hook,floorplan,2_1_floorplan,floorplan scan_replace))
+$(eval $(call pnr_hook,global_place,3_3_place_gp,global_place scan_stitch place_checks))
+$(eval $(call pnr_hook,detail_place,3_5_place_dp,detail_place))
+
+.PHONY: pnr-floorplan pnr-global-place pnr-place pnr-image pnr-check-bad-floorplan pnr-check-bad-place FORCE
+
+pnr-floorplan: $(PNR_INPUTS)
+	$(PNR_MAKE) floorplan
+	$(call pnr_views,2_floorplan)
+	$(call pnr_image,2_floorplan)
+
+# The flow stitches the scan chains and checks constraints, macros and
+# supplies at the end of global placement.
+pnr-global-place: $(PNR_INPUTS)
+	$(PNR_MAKE) $(PNR_RESULTS)/3_3_place_gp.odb
+	$(call pnr_views,3_3_place_gp)
+
+# CI stops after detailed placement, where the cells are legal and the
+# floorplan check can judge the keep-out.
+pnr-place: $(PNR_INPUTS)
+	$(PNR_MAKE) place
+	$(call pnr_views,2_floorplan)
+	$(call pnr_views,3_3_place_gp)
+	$(call pnr_views,3_place)
+	$(call check_floorplan,$(PNR_RESULTS)/3_place.def)
+	$(call check_topmetal2,$(PNR_RESULTS)/3_place.def)
+
+pnr-image: pnr-place
+	$(call pnr_image,3_place)
+
+# The checks must fail on these bad inputs: the floorplan and TopMetal2 checks
+# on broken copies of the placed design, and the flow at global placement on a
+# constraint that matches nothing, a turned macro and a macro that the grid
+# misses.
+PNR_BAD_CASES = $(PNR_REPO_DIR)/tests/cases/layout
+PNR_BAD_WORK = $(PNR_WORK)/bad
+PNR_PLACED ?= $(PNR_RESULTS)/3_place.def
+PNR_BAD_MAKE = $(MAKE) --no-print-directory -f $(PNR_FLOW_DIR)/flow.mk pnr-global-place
+
+pnr-check-bad-floorplan:
+	mkdir -p $(PNR_BAD_WORK)
+	python3 $(PNR_BAD_CASES)/bad_floorplan.py $(PNR_PLACED) $(PNR_BAD_WORK)/floorplan.def
+	! $(call check_floorplan,$(PNR_BAD_WORK)/floorplan.def)
+	python3 $(PNR_BAD_CASES)/bad_topmetal2.py $(PNR_PLACED) $(PNR_BAD_WORK)/topmetal2.def
+	! $(call check_topmetal2,$(PNR_BAD_WORK)/topmetal2.def)
+
+pnr-check-bad-place:
+	mkdir -p $(PNR_BAD_WORK)
+	cat $(PNR_SDC) $(PNR_BAD_CASES)/unmatched.sdc > $(PNR_BAD_WORK)/unmatched.sdc
+	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/unmatched PNR_SDC=$(PNR_BAD_WORK)/unmatched.sdc
+	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/macro POST_MACRO_PLACE_TCL=$(PNR_BAD_CASES)/illegal_macro.tcl
+	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/supply POST_PDN_TCL=$(PNR_BAD_CASES)/open_supply.tcl

@@ -1,0 +1,13 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+keepout_rows,floorplan,,,,,,
+scan_pads,floorplan,,,,,,
+topmetal2_spacing,floorplan,,,,,,
+first_rtl_placement wire length,detailed placement,-3.652,-95.635,-0.054,,,526942
+first_rtl_placement timing-driven,detailed placement,-1.120,-18.051,0.000,,,531055
+first_rtl_placement timing-driven,global route,-0.80,-12.64,,1,,
+layout_checks,global placement,,,,,,
+grid_drop before,detailed placement,-1.120,-18.051,0.000,,,531055
+grid_drop after,global route,-1.22,-15.75,,1,,
+netlist_placement earlier netlist,detailed placement,-0.808,-11.785,-0.063,,,530752
+netlist_placement,detailed placement,-0.364,-6.114,0.000,,,563984
+netlist_placement stock tree,global route,-0.42,-2.58,,0,,

@@ -282,12 +282,21 @@ The shift register is reset asynchronously by ``rst_n`` low or ``spi_cs_n``
 high. At the 24th rising edge of a write, the address, the data and a request
 toggle are stored in flops that only ``rst_n`` resets, so raising
 ``spi_cs_n`` right after the last edge cannot erase the write before it
-crosses to ``clk``. The toggle crosses through a synchronizer, and the write
-takes effect in the ``clk`` domain three to four cycles later.
+crosses to ``clk``. The toggle crosses through a synchronizer. A configuration register changes 3
+to 5 ``clk`` cycles after the 24th rising edge. In a ``CONTROL`` write the soft
+reset acts first, 5 to 7 cycles after that edge, and ``START``,
+``BIST_START`` and ``CLEAR_STATUS`` act together one cycle later. When
+``START`` and ``BIST_START`` are written together, the frame starts and
+``BIST_START`` is refused.
 
-Status is read from snapshot registers that the ``clk`` domain refreshes only
-while ``spi_cs_n`` (synchronized) is high, so they are stable during a
-transfer.
+Status, counts and ``BIST_FAIL`` are read from snapshot registers that the
+``clk`` domain refreshes only while ``spi_cs_n`` (synchronized) is high, so
+they are stable during a transfer. ``ID`` and the configuration registers are
+read directly, because only SPI writes change them.
+
+``spi_cs_n`` must stay high for at least 100 ns between transfers, and may
+rise at the 24th rising edge. A read whose ``spi_cs_n`` falls at least 100 ns
+after the 24th rising edge of a write sees that write and its outcome.
 
 Resets
 ------
@@ -299,7 +308,14 @@ first sample, and ``spi_cs_n`` must stay high for at least 100 ns.
 
 A soft reset (``SOFT_RESET``) clears the pipeline, the FIFOs, the frame state
 and the status flags in the ``clk`` domain, and ends an active frame without
-flushing it. It keeps the configuration.
+flushing it. It keeps the configuration. It does not stop a running BIST
+and keeps ``BIST_FAIL``. It empties the input FIFO from the read side while
+the ``in_clk`` domain goes on capturing, and withdraws a word that waits at
+the output. A flag set in the cycle of a ``CLEAR_STATUS`` or a soft reset
+stays set. ``rst_n`` during a BIST run or a frame can break the guard around
+``A_BIST_EN`` and leave the macro contents undefined, which is harmless
+because the tables are cleared at every frame start and each line buffer is
+written before it is read.
 
 No port accepts a transfer while the logic behind it is in reset.
 

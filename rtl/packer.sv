@@ -70,7 +70,6 @@ module packer (
   logic                    cache_valid;
   logic [PENDING_BITS-1:0] pending;
   logic                    pending_zero;
-  logic                    draining;
   logic                    frame_end;
 
   // carry into the buffered bits
@@ -93,10 +92,11 @@ module packer (
   logic [23:0] word;
   logic        word_ones;
   logic [6:0]  level_taken;
+  logic        segment_room;
 
   assign full_word = level >= 7'd24;
   assign last_word = finishing && level != 7'd0 && !full_word;
-  assign take = (full_word || last_word) && !draining && fifo_space;
+  assign take = (full_word || last_word) && segment_room;
   assign word = carried[BUFFER_BITS-1 -: 24];
   assign word_ones = &word;
   assign level_taken = !take ? level : full_word ? level - 7'd24 : 7'd0;
@@ -136,21 +136,19 @@ module packer (
   // carry resolution
   // The cache holds the last word that a carry can still reach. It is followed by
   // pending words of all ones, which turn to zeros when a carry passes through them.
+  // A resolved cache and its pending count leave as one segment, so that a long run
+  // costs a single queue entry and the buffer keeps taking words while it is sent.
   logic [23:0] cache_carried;
   logic        zero_carried;
   logic        release_cache;
   logic        final_release;
-  logic        drain_push;
+  logic        segment_write;
 
   assign cache_carried = cache + {23'd0, carry_out};
-  assign zero_carried = pending_zero || (carry_out && !draining);
+  assign zero_carried = pending_zero || carry_out;
   assign release_cache = take && cache_valid && (!word_ones || zero_carried);
-  assign final_release = finishing && level == 7'd0 && !draining && cache_valid && fifo_space;
-  assign drain_push = draining && fifo_space;
-  assign frame_end = finishing && level == 7'd0 && !draining && !cache_valid;
-
-  assign push = release_cache || final_release || drain_push;
-  assign push_data = drain_push ? {24{!pending_zero}} : cache_carried;
+  assign final_release = finishing && level == 7'd0 && cache_valid && segment_room;
+  assign segment_write = release_cache || final_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,29 +156,17 @@ module packer (
       cache_valid <= 1'b0;
       pending <= '0;
       pending_zero <= 1'b0;
-      draining <= 1'b0;
-      frame_done <= 1'b0;
     end else if (soft_reset || frame_start) begin
       cache <= 24'd0;
       cache_valid <= 1'b0;
       pending <= '0;
       pending_zero <= 1'b0;
-      draining <= 1'b0;
-      frame_done <= 1'b0;
     end else begin
-      frame_done <= frame_end;
-      if (drain_push) begin
-        cache <= cache_carried;
-        pending <= pending - 1'b1;
-        if (pending == PENDING_BITS'(1)) begin
-          draining <= 1'b0;
-          pending_zero <= 1'b0;
-        end
-      end else if (release_cache || final_release) begin
+      if (segment_write) begin
         cache <= word;
         cache_valid <= !final_release;
-        draining <= pending != '0;
-        pending_zero <= pending != '0 && zero_carried;
+        pending <= '0;
+        pending_zero <= 1'b0;
       end else if (take && cache_valid) begin
         cache <= cache_carried;
         pending <= pending + 1'b1;
@@ -191,6 +177,82 @@ module packer (
       end else begin
         cache <= cache_carried;
         pending_zero <= zero_carried;
+      end
+    end
+  end
+
+  // segment queue
+  localparam int SEGMENTS = 4;
+  localparam int SEGMENT_BITS = $clog2(SEGMENTS);
+
+  logic [23:0]             segment_word [SEGMENTS];
+  logic [PENDING_BITS-1:0] segment_count [SEGMENTS];
+  logic                    segment_zero [SEGMENTS];
+  logic [SEGMENT_BITS-1:0] segment_write_pointer;
+  logic [SEGMENT_BITS-1:0] segment_read_pointer;
+  logic [SEGMENT_BITS:0]   segments;
+
+  // words out: the head segment's word, then its fill words
+  logic                    filling;
+  logic [PENDING_BITS-1:0] fill_left;
+  logic                    fill_zero;
+  logic                    word_push;
+  logic                    fill_push;
+
+  assign word_push = !filling && segments != '0 && fifo_space;
+  assign fill_push = filling && fifo_space;
+  assign segment_room = segments != (SEGMENT_BITS + 1)'(SEGMENTS) || word_push;
+  assign push = word_push || fill_push;
+  assign push_data = filling ? {24{!fill_zero}} : segment_word[segment_read_pointer];
+  assign frame_end = finishing && level == 7'd0 && !cache_valid && segments == '0 && !filling;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SEGMENTS; i++) begin
+        segment_word[i] <= 24'd0;
+        segment_count[i] <= '0;
+        segment_zero[i] <= 1'b0;
+      end
+    end else if (segment_write) begin
+      segment_word[segment_write_pointer] <= cache_carried;
+      segment_count[segment_write_pointer] <= pending;
+      segment_zero[segment_write_pointer] <= zero_carried;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_write_pointer <= '0;
+      segment_read_pointer <= '0;
+      segments <= '0;
+      filling <= 1'b0;
+      fill_left <= '0;
+      fill_zero <= 1'b0;
+      frame_done <= 1'b0;
+    end else if (soft_reset || frame_start) begin
+      segment_write_pointer <= '0;
+      segment_read_pointer <= '0;
+      segments <= '0;
+      filling <= 1'b0;
+      fill_left <= '0;
+      fill_zero <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= frame_end;
+      if (segment_write) begin
+        segment_write_pointer <= segment_write_pointer + 1'b1;
+      end
+      if (word_push) begin
+        segment_read_pointer <= segment_read_pointer + 1'b1;
+      end
+      segments <= segments + (SEGMENT_BITS + 1)'(segment_write) - (SEGMENT_BITS + 1)'(word_push);
+      if (word_push) begin
+        filling <= segment_count[segment_read_pointer] != '0;
+        fill_left <= segment_count[segment_read_pointer];
+        fill_zero <= segment_zero[segment_read_pointer];
+      end else if (fill_push) begin
+        fill_left <= fill_left - 1'b1;
+        filling <= fill_left != PENDING_BITS'(1);
       end
     end
   end

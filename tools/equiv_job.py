@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import shutil
+
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+LIBERTY = [
+    KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+    KIT / "sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+    KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib",
+    KIT / "sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib",
+]
+CLOCKS = ["clk", "in_clk", "spi_sclk"]
+OPEN_KINDS = ("x", "undriven", "full_case", "parallel_case")
+
+
+def listed(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="the netlist to prove")
+    parser.add_argument("folder", help="the job folder; reference and stages lie in its subfolder in/")
+    parser.add_argument("--top", default="cuanza_chip")
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links and inputs beside the job
+    folder = pathlib.Path(args.folder).resolve()
+    inputs = folder / "in"
+    reference = inputs / "reference.v"
+    for needed in (reference, reference.with_suffix(".v.boxes"), inputs / "stages"):
+        if not needed.exists():
+            raise SystemExit(f"missing {needed}: run synthesis first")
+    shutil.copyfile(args.netlist, inputs / "netlist.v")
+
+    # an x of the rtl (a case without default, a read past an array's end) may take any value in the netlist
+    findings = reference.with_suffix(".findings").read_text().splitlines()
+    open_values = [line for line in findings if line.split(" ")[0] in OPEN_KINDS]
+    for line in open_values:
+        print(f"reference leaves open: {line}")
+    golden_x = "dont_care" if open_values else "free"
+
+    # scan is not stitched at synthesis, so scan_en is held off for both designs
+    lines = [
+        "input_paths:",
+        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {listed(str(path) for path in LIBERTY)}",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"clock: {listed(CLOCKS)}",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        "hints: ['in/stages']",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'equiv.log'",
+    ]
+    (folder / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

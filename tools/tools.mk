@@ -1,0 +1,35 @@
+SYNTH := gatesyn
+EQUIV := eqcheck
+SIM := poppy sim
+PYTHON ?= python3
+
+SYN_DIR := build/syn
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/cuanza_func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
+
+.PHONY: synth equiv FORCE
+
+# content stamps: a stamp is rewritten only when the hash of its inputs changes
+$(SYN_DIR)/synth.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS)
+
+$(SYN_DIR)/cuanza_chip.v: $(SYN_DIR)/synth.inputs
+	$(SYNTH) tools/synth.tcl $(SYN_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cells_by_unit.py $@ > $(SYN_DIR)/reports/cells_by_unit.txt
+
+synth: $(SYN_DIR)/cuanza_chip.v
+
+$(SYN_DIR)/equiv.inputs: $(SYN_DIR)/cuanza_chip.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SYN_DIR)/equiv/in/reference.v tools/equiv_job.py
+
+# eqcheck refuses a folder reached through a link, so it runs in the real one
+$(SYN_DIR)/equiv/passed: $(SYN_DIR)/equiv.inputs
+	rm -f $@
+	$(PYTHON) tools/equiv_job.py $(SYN_DIR)/cuanza_chip.v $(SYN_DIR)/equiv
+	cd $$(realpath $(SYN_DIR)/equiv) && $(EQUIV) --config job.yaml > run.log 2>&1 || (grep Verdict run.log; exit 1)
+	grep Verdict $(SYN_DIR)/equiv/run.log > $@
+
+equiv: $(SYN_DIR)/equiv/passed
+
+FORCE:

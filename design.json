@@ -6,6 +6,7 @@
     "rtl/clock_inverter.sv",
     "rtl/clock_mux.sv",
     "rtl/synchronizer.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_1024x16.sv",
     "rtl/sram_2048x64.sv",
     "rtl/reset_control.sv",

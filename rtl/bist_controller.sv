@@ -101,6 +101,9 @@ module bist_controller (
         end
         default: begin
           state <= IDLE;
+          element <= '0;
+          second_op <= 1'b0;
+          address <= '0;
         end
       endcase
     end

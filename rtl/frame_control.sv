@@ -134,6 +134,7 @@ module frame_control (
         end
         default: begin
           state <= IDLE;
+          clear_address <= 11'd0;
         end
       endcase
     end

@@ -250,7 +250,8 @@ module packer (
         filling <= segment_count[segment_read_pointer] != '0;
         fill_left <= segment_count[segment_read_pointer];
         fill_zero <= segment_zero[segment_read_pointer];
-      end else if (fill_push) begin
+      end
+      if (fill_push) begin
         fill_left <= fill_left - 1'b1;
         filling <= fill_left != PENDING_BITS'(1);
       end

@@ -48,14 +48,38 @@ module reset_control (
     .q(in_synced)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_synced;
-  assign in_rst_n = test_mode ? rst_n : in_synced;
+  // test bypass
+  // a mux cell, because a choice built of gates lets rst_n reach every
+  // register through logic in functional mode too.
+  reset_mux u_core_bypass (
+    .rst0_n(core_synced),
+    .rst1_n(rst_n),
+    .select(test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
+  reset_mux u_in_bypass (
+    .rst0_n(in_synced),
+    .rst1_n(rst_n),
+    .select(test_mode),
+    .rst_out_n(in_rst_n)
+  );
 
   // spi resets
   // spi_sclk is idle while spi_cs_n is high, so the shift register is held in
   // reset by spi_cs_n directly. the write hold flops see rst_n alone, so that
   // a write survives spi_cs_n rising right after its last edge.
-  assign spi_rst_n = test_mode ? rst_n : rst_n & ~spi_cs_n;
+  logic spi_shift_rst_n;
+
+  assign spi_shift_rst_n = rst_n & ~spi_cs_n;
+
+  reset_mux u_spi_bypass (
+    .rst0_n(spi_shift_rst_n),
+    .rst1_n(rst_n),
+    .select(test_mode),
+    .rst_out_n(spi_rst_n)
+  );
+
   assign spi_hold_rst_n = rst_n;
 
   // soft reset

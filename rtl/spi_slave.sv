@@ -60,8 +60,8 @@ module spi_slave (
       read_word = samples_high_hold;
     end else if (read_address == BUSY_HIGH) begin
       read_word = busy_high_hold;
-    end else if (read_address <= BUSY_HIGH) begin
-      read_word = register_words[read_address[4:0]];
+    end else if (read_address < BUSY_HIGH) begin
+      read_word = register_words[read_address[3:0]];
     end else begin
       read_word = '0;
     end

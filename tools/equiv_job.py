@@ -37,12 +37,14 @@ def main():
             raise SystemExit(f"missing {needed}: run synthesis first")
     shutil.copyfile(args.netlist, inputs / "netlist.v")
 
-    # an x of the rtl (a case without default, a read past an array's end) may take any value in the netlist
+    # a value that the rtl leaves open (a case without default, a read past an array's end) stops the job,
+    # because the check then holds the netlist to every value of the reference
     findings = reference.with_suffix(".findings").read_text().splitlines()
     open_values = [line for line in findings if line.split(" ")[0] in OPEN_KINDS]
     for line in open_values:
         print(f"reference leaves open: {line}")
-    golden_x = "dont_care" if open_values else "free"
+    if open_values:
+        raise SystemExit("the reference holds values that the rtl leaves open: give them a defined value")
 
     # scan is not stitched at synthesis, so scan_en is held off for both designs
     lines = [
@@ -53,7 +55,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {listed(str(path) for path in LIBERTY)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {listed(CLOCKS)}",
         "control_rule: off",

@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SYNTH_SDC := constraints/cuanza_func.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 
-.PHONY: synth equiv FORCE
+.PHONY: synth equiv equiv-placed FORCE
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes
 $(SYN_DIR)/synth.inputs: FORCE
@@ -33,3 +33,17 @@ $(SYN_DIR)/equiv/passed: $(SYN_DIR)/equiv.inputs
 equiv: $(SYN_DIR)/equiv/passed
 
 FORCE:
+
+# the last netlist of the placement flow, scan stitched, against the same rtl reference
+PLACED_NETLIST ?= build/pnr/results/ihp-sg13g2/cuanza/base/3_place.v
+PLACED_EQUIV := $(SYN_DIR)/equiv_placed
+
+$(PLACED_EQUIV)/passed: $(PLACED_NETLIST) $(SYN_DIR)/equiv/passed
+	rm -rf $(PLACED_EQUIV)
+	mkdir -p $(PLACED_EQUIV)/in
+	cp -r $(SYN_DIR)/equiv/in/reference.v $(SYN_DIR)/equiv/in/reference.v.boxes $(SYN_DIR)/equiv/in/reference.findings $(SYN_DIR)/equiv/in/stages $(PLACED_EQUIV)/in/
+	$(PYTHON) tools/equiv_job.py $(PLACED_NETLIST) $(PLACED_EQUIV)
+	cd $$(realpath $(PLACED_EQUIV)) && $(EQUIV) --config job.yaml > run.log 2>&1 || (grep Verdict run.log; exit 1)
+	grep Verdict $(PLACED_EQUIV)/run.log > $@
+
+equiv-placed: $(PLACED_EQUIV)/passed

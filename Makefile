@@ -17,9 +17,11 @@ vectors-check:
 	$(PYTHON) scripts/make_vectors.py --out build/vectors
 	diff -r -q -x README.rst -x '*.py' tests/cases build/vectors
 
-# testbench and the sign-off checks that need only the sources
+# testbench, its mutants and the sign-off checks that need only the sources
+SIGNOFF_CORES ?= 6
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-bench
 
 # layout
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
@@ -40,7 +42,7 @@ checks-bad:
 	$(MAKE) -f flow/flow.mk pnr-check-bad-floorplan pnr-check-bad-place PNR_PLACED=$(PLACED_DEF)
 
 # every step runs, so that one failure does not hide the next
-CI_STEPS = test-model bench synth equiv ci-place early-place checks-bad
+CI_STEPS = test-model bench synth equiv ci-place equiv-placed early-place checks-bad
 
 ci:
 	@passed=0; failed=0; \

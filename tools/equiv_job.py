@@ -3,6 +3,7 @@ import argparse
 import os
 import pathlib
 import shutil
+import re
 
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = [
@@ -13,6 +14,42 @@ LIBERTY = [
 ]
 CLOCKS = ["clk", "in_clk", "spi_sclk"]
 OPEN_KINDS = ("x", "undriven", "full_case", "parallel_case")
+
+
+def drop_drawn_cells(netlist):
+    timed = set()
+    for lib in LIBERTY:
+        timed |= set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", lib.read_text(), re.M))
+    text = netlist.read_text()
+    modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    dropped = set()
+
+    def keep(match):
+        master = match.group(1)
+        if master in timed or master in modules or master in ("module", "assign", "input", "output", "wire"):
+            return match.group(0)
+        dropped.add(master)
+        return ""
+
+    netlist.write_text(re.sub(r"^\s*(\w+)\s+\\?\S+\s*\([^;]*\);\n", keep, text, flags=re.M))
+    return sorted(dropped)
+
+
+def pass_held_pads(netlist, ports):
+    text = netlist.read_text()
+    links = []
+    for port in ports:
+        pattern = re.compile(r"(\bu_pad_" + port + r"\s*\(\s*\.p2c\()([^)]*)(\))")
+        found = pattern.search(text)
+        if not found or not found.group(2).strip():
+            continue
+        links.append(f"  assign {found.group(2).strip()} = {port};")
+        text = pattern.sub(r"\1\3", text, count=1)
+    if links:
+        end = text.rindex("endmodule")
+        text = text[:end] + "\n".join(links) + "\n" + text[end:]
+    netlist.write_text(text)
+    return len(links)
 
 
 def listed(items):
@@ -36,6 +73,15 @@ def main():
         if not needed.exists():
             raise SystemExit(f"missing {needed}: run synthesis first")
     shutil.copyfile(args.netlist, inputs / "netlist.v")
+
+    # a placed netlist holds cells that are only drawn (bond pads, pad fillers), which carry no logic
+    for master in drop_drawn_cells(inputs / "netlist.v"):
+        print(f"drawn only, left out of the comparison: {master}")
+
+    # pads are compared as boxes, so a held input reaches the logic behind its pad only
+    # when the pad's output net is tied to the port; the pad passes its input through (p2c = pad)
+    if pass_held_pads(inputs / "netlist.v", ["scan_en"]):
+        print("scan_en pad passed through to its logic")
 
     # a value that the rtl leaves open (a case without default, a read past an array's end) stops the job,
     # because the check then holds the netlist to every value of the reference

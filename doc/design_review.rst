@@ -61,8 +61,10 @@ Design review
      - BIST starts only with no frame active and the write buffer empty. The
        wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle around
        every change, and ``A_BIST_CLK`` is the ``A_CLK`` net.
-     - ``+test=bist`` (BIST requested during a frame is refused). Planned: an
-       assertion on the guard cycles in every macro wrapper
+     - ``+test=bist`` (BIST requested during a frame is refused), and the
+       BIST fault simulation (``tests/bist_fault``), whose macro models
+       assert that no access falls in the cycle before or after a change of
+       ``A_BIST_EN``
    * - L5
      - A start while frame k drains lets a buffered update of frame k land
        in the cleared table of frame k+1, and frame k is never flushed.
@@ -87,8 +89,10 @@ Design review
        a limit of 250 um.
      - high
      - Clusters are placed by a covering computed on the placed rows.
-     - planned: the spare-cell distance script on the placed and the final
-       design, seen to fail once on a bad placement
+     - ``scripts/check_spare_cells.py`` after ``flow/spare_cells.tcl``
+       (every cell within 227 um of a cluster in a trial placement, and seen
+       to fail on a broken copy). Planned: both in the flow, on the final
+       design
    * - B3
      - Bank 3 overlaps the north row in x, so the east pair must stand
        between the rows. With a 400 um channel only 93 um are left for both
@@ -167,7 +171,9 @@ Second review
        bypass, are saved in a 32-bit holding register, and the candidate
        registers load from it on release.
      - ``+test=backpressure`` (random ready on keys repeated at short
-       distance) and ``+test=random``
+       distance) and ``+test=random``. The RTL with the holding register
+       bypassed fails ``+test=backpressure`` with 541 wrong words and
+       ``+test=table_keys`` with 720
    * - S2
      - BIST is started and a frame start written 10 us later. No frame is
        active and the buffer is empty, so the start is accepted, the clear

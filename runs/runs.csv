@@ -11,3 +11,5 @@ grid_drop after,global route,-1.22,-15.75,,1,,
 netlist_placement earlier netlist,detailed placement,-0.808,-11.785,-0.063,,,530752
 netlist_placement,detailed placement,-0.364,-6.114,0.000,,,563984
 netlist_placement stock tree,global route,-0.42,-2.58,,0,,
+ci_placement 5dae47b,detailed placement,-0.751,-6.194,0.000,,,
+ci_placement 3a8cee8,detailed placement,0.03,0.000,-0.003,,,583239

@@ -20,13 +20,13 @@ A frame is ``NY`` lines. Each line carries ``NZ`` bands of ``NX`` columns, band
 0 first, column 0 first within each band. The sample at line ``y``, band ``z``
 and column ``x`` is written ``s(y,z,x)``. The limits are:
 
-===========  ==========  ==========================
-parameter    range       register field
-===========  ==========  ==========================
-``NX``       1 to 1,024  ``NX_MINUS1[9:0]``
-``NZ``       1 to 128    ``NZ_MINUS1[6:0]``
-``NY``       1 to 65,536 ``NY_MINUS1[15:0]``
-===========  ==========  ==========================
+===========  ===========  ====================
+parameter    range        register field
+===========  ===========  ====================
+``NX``       1 to 1,024   ``NX_MINUS1[9:0]``
+``NZ``       1 to 128     ``NZ_MINUS1[6:0]``
+``NY``       1 to 65,536  ``NY_MINUS1[15:0]``
+===========  ===========  ====================
 
 ``in_first`` marks ``s(y,0,0)``, the first sample of each line.
 
@@ -161,32 +161,32 @@ All stages run on ``clk``. A global ``stall`` freezes every stage from 0 to
 output stall. Bubbles (no valid sample) move through the pipeline like
 samples.
 
-===== =========================== ==========================================
-stage unit                        work
-===== =========================== ==========================================
-0     ``input_fifo``, ``predictor`` read one sample, count band, column and
-                                  line, check framing
-1     ``line_buffer``             read ``p`` from one 1024x16 macro at
-                                  column ``x``, write the sample into the
-                                  other; the two swap at each band
-2     ``predictor``               register ``p`` and the key, bank
-                                  ``key[2:0]``, word ``{z, key[7:4]}``,
-                                  half ``key[3]``; window sums
-3     ``table``                   issue the bank read; the write buffer
-                                  drains into the other banks
-4     ``table``                   half select, bank mux and bypass into the
-                                  candidate registers (loop 1)
-5     ``table``                   the update ``{s, v0}`` enters the write
-                                  buffer at the end of the stage
-5-7   ``selector``                the two scaled distances and the choice
-8     ``residual``                residual, class, raw bits, context
-9     ``model``                   read ``C[k]`` and ``C[k+1]`` and update the
-                                  context (loop 2a)
-10    ``coder``                   form ``X`` and ``f``
-11    ``coder``                   range and low update, renormalize (loop 2b)
-12-13 ``packer``                  carry resolution, 24-bit words into the
-                                  output FIFO
-===== =========================== ==========================================
+=====  ===============================  ============================================
+stage  unit                             work
+=====  ===============================  ============================================
+0      ``input_fifo``, ``predictor``    read one sample, count band, column and
+                                        line, check framing
+1      ``line_buffer``                  read ``p`` from one 1024x16 macro at column
+                                        ``x``, write the sample into the other; the
+                                        two swap at each band
+2      ``predictor``                    register ``p`` and the key, bank
+                                        ``key[2:0]``, word ``{z, key[7:4]}``, half
+                                        ``key[3]``; window sums
+3      ``table``                        issue the bank read; the write buffer drains
+                                        into the other banks
+4      ``table``                        half select, bank mux and bypass into the
+                                        candidate registers (loop 1)
+5      ``table``                        the update ``{s, v0}`` enters the write
+                                        buffer at the end of the stage
+5-7    ``selector``                     the two scaled distances and the choice
+8      ``residual``                     residual, class, raw bits, context
+9      ``model``                        read ``C[k]`` and ``C[k+1]`` and update the
+                                        context (loop 2a)
+10     ``coder``                        form ``X`` and ``f``
+11     ``coder``                        range and low update, renormalize (loop 2b)
+12-13  ``packer``                       carry resolution, 24-bit words into the
+                                        output FIFO
+=====  ===============================  ============================================
 
 Table memory
   Eight banks of 2,048 x 64 bits. Bank ``key[2:0]``, word ``{z, key[7:4]}``
@@ -343,3 +343,117 @@ domains, the clock gates' test enable is high, and the reset synchronizers are
 bypassed so that ``rst_n`` controls every reset. Three scan chains of about
 equal length cover every flop but the spare cells. The ``scan_out`` ports are
 tied low in the RTL and stitched after placement.
+
+Floorplan
+---------
+
+The die holds the core and, on each side, a band of 340 um: the seal ring
+offset (70 um), the bond pad (70 um), the pad cell (180 um) and 20 um for the
+core ring. The core is planned at 3,000 x 3,000 um, so the die is 3,680 um
+square. The core comes out at 2,999.52 x 2,997.54 um after snapping to the
+placement sites.
+
+Utilization is (standard-cell area + macro area) / (core area - keep-out
+area), without fill and decap. The ten macros take 4.09 mm\ :sup:`2` (eight
+banks of 784.48 x 626.70 um and two line buffers of 236.80 x 336.46 um), and
+the 400 x 400 um monitor corner leaves 8.83 mm\ :sup:`2` of the core. The
+target of 53% leaves about 0.59 mm\ :sup:`2` for standard cells after scan
+and repair.
+
+======================  =========================================================
+region                  contents
+======================  =========================================================
+north edge              banks 0 to 2, R0, pins down, from the west edge, ending
+                        at least 150 um west of the monitor corner
+south edge              banks 5 to 7, MX, pins up, from the west edge
+east edge               bank 3 (R0) above bank 4 (MX), facing a channel of about
+                        250 um that opens to the table unit and the east pads
+west middle             input capture and FIFO beside the west pads, the line
+                        buffers, the predictor
+centre                  table unit, selector, model and coder
+east channel            packer, output FIFO and output registers
+north-east corner       400 x 400 um kept free of cells and signal wires
+======================  =========================================================
+
+The vertical stack-up on the east side is the north row (626.7 um), a gap of
+120 um, bank 3 (626.7 um), the channel (about 250 um), bank 4, a gap of
+120 um and the south row, 2,997 um in all. Bank 3 overlaps bank 2 by about
+220 um in x, and bank 4 overlaps bank 7 alike, so the gaps carry the pins of
+banks 2 and 7 that face the backs of banks 3 and 4.
+
+Pad ring
+--------
+
+The ring holds 78 pads: 60 signal pads, five VDD and five VSS core pads, and
+four IOVDD and IOVSS pairs. Input pads are on the west side, output pads on
+the east, and the SPI, clock, reset and test pads on the south. The north side
+carries only supply pads, west of the monitor corner. Outputs use
+``sg13g2_IOPadOut30mA``, which drives 10 pF in 4.1 ns at the slow corner,
+where the 4 mA pad takes 8.6 ns. The order of each side is set in the flow's
+configuration.
+
+Clocking
+--------
+
+``clk`` comes from its pad and clocks everything but the input capture and the
+SPI shift register. The bank macros take a separate branch from near the root
+of the tree, so that their clocks arrive 2.5 ns (at least 2.3 ns) before the
+table unit's registers at the slow corner. The bank read path then has this
+budget:
+
+==========================================  ==========
+item                                        time (ns)
+==========================================  ==========
+period                                      11.76
+setup uncertainty                           -0.35
+bank clock advance                          +2.50
+bank clock to output, 9.2 ns with 5% OCV    -9.66
+OCV on a bank branch of about 1.0 ns        -0.10
+wire to the table unit, about 2.0 mm        -1.0
+half select, bank mux, bypass and setup     -1.9
+margin                                      about 1.2
+==========================================  ==========
+
+Address and write data have about 8 ns to the bank pins. Hold into and out of
+the banks holds at the fast corner, where clock to output is 3.3 ns. Until the
+tree is built, the constraints state the 2.3 ns minimum as ideal latency on
+the banks' clock pins, so that placement times these paths as the plan sets
+them out.
+
+The input capture flops sit beside the west pads with a local ``in_clk``
+tree, because the DDR hold margin is 2 ns less the difference between the
+``in_clk`` and data insertion delays. The output registers sit beside the east
+pads, and ``out_clk`` is forwarded from ``clk`` through a cell beside its pad.
+
+Buffer depths
+-------------
+
+==================  ===================  =================================================
+buffer              depth                reason
+==================  ===================  =================================================
+input FIFO          16 entries of two    at the full DDR rate (0.941 samples a core cycle)
+                    samples              it rides out a stall of about 35 cycles; the
+                                         pipeline's own stalls last one cycle each
+write buffer        4 updates            merging keeps runs of one key from filling it,
+                                         and a stall lets every bank drain
+output FIFO         8 words              covers the output register and one cycle of pop
+                                         lag, and leaves about six words for gaps in
+                                         ``out_ready``
+packer segments     4                    a carry through a run of pending words is sent
+                                         while new words keep arriving
+==================  ===================  =================================================
+
+Power grid
+----------
+
+The grid is a core ring on TopMetal1 and TopMetal2, TopMetal1 straps running
+north to south (6 um wide at a 50 um pitch) and TopMetal2 straps running east
+to west (8 um wide at a 100 um pitch), fed only from the ten core supply pads.
+Metal1 rails serve the rows, and Metal5 stripes cross the macros' Metal4
+supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 lines wider than 5 um keep
+5 um from a neighbour that runs beside them for over 50 um. Signals use
+Metal1 to Metal5.
+
+The static drop limit is 2% per rail at 1.25 times the workload's power.
+Static drop is linear in current, so the limit at the workload's power is
+1.6%.

@@ -100,6 +100,7 @@ module cuanza_tb;
   );
 
   ddr_source source (
+    .test_clock(clk),
     .in_clk(in_clk),
     .in_valid(in_valid),
     .in_first(in_first),

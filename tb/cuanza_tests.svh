@@ -151,6 +151,100 @@ task automatic expect_discards_after_soft_reset(int count, string what);
     error($sformatf("%s: DISCARD_COUNT reads %0d, expected %0d to %0d", what, value, count, count + 4));
 endtask
 
+// test mode
+// rst_n is pulsed on entry with in_clk copying clk, so that the clock muxes
+// switch without an edge, and test_mode falls while clk is high for the same reason
+task automatic enter_test_mode();
+  monitor.enabled = 1'b0;
+  @(posedge clk);
+  #1.0;
+  assert_reset();
+  source.flush();
+  source.hold = 1'b0;
+  source.follow = 1'b1;
+  spi.drive_mosi(1'b0);
+  test_mode = 1'b1;
+  #100.0;
+  @(posedge clk);
+  #1.0;
+  rst_n = 1'b1;
+endtask
+
+task automatic leave_test_mode();
+  @(posedge clk);
+  #1.0;
+  test_mode = 1'b0;
+  cycles(8);
+  monitor.held_valid = 1'b0;
+  monitor.enabled = 1'b1;
+endtask
+
+task automatic reset_after_test_mode();
+  @(posedge clk);
+  #1.0;
+  assert_reset();
+  source.follow = 1'b0;
+  #100.0;
+  @(posedge clk);
+  #1.0;
+  release_reset(0);
+endtask
+
+// the shift register runs on clk from the release of rst_n, so spi_mosi held
+// low reads ID, with bit 15 after the 8th edge. each bit is taken late in its
+// cycle, as the master takes it before the next edge.
+task automatic expect_test_mode_id(string what);
+  logic [15:0] reply;
+  for (int k = 1; k <= 24; k++) begin
+    @(posedge clk);
+    if (k >= 8 && k <= 23) begin
+      #(period_ns * 0.75);
+      reply[23 - k] = spi_miso;
+    end
+  end
+  if (reply !== CHIP_ID)
+    error($sformatf("%s: spi_miso gives %04h in the read after rst_n, expected ID %04h", what, reply, CHIP_ID));
+endtask
+
+// halves launched after a falling clk edge span the next rising edge
+task automatic send_test_mode_samples(int count, bit at_rise);
+  @(posedge clk);
+  #(period_ns / 2.0 - 0.5);
+  repeat (count) begin
+    if (at_rise) begin
+      source.push(16'($urandom), 1'b0);
+      source.push_idle(1);
+    end else begin
+      source.push_idle(1);
+      source.push(16'($urandom), 1'b0);
+    end
+  end
+  while (source.pending() > 0)
+    cycles(1);
+  cycles(60);
+endtask
+
+// in test mode the input is captured at rising clk edges only. the FIFO's
+// clock gates are open, so every entry reloads each cycle and a sample can be
+// read twice.
+task automatic test_mode_capture(bit at_rise, int count);
+  logic [15:0] discards;
+  string what;
+  what = at_rise ? "test mode, samples at rising clk edges" : "test mode, samples at falling clk edges";
+  enter_test_mode();
+  expect_test_mode_id(what);
+  cycles(4);
+  send_test_mode_samples(count, at_rise);
+  leave_test_mode();
+  read_register(ADDRESS_DISCARD_COUNT, discards);
+  if (at_rise && (discards < count || discards > 2 * count + 2))
+    error($sformatf("%s: DISCARD_COUNT reads %0d for %0d samples, expected %0d to %0d", what, discards, count, count, 2 * count + 2));
+  if (!at_rise && discards !== 16'h0)
+    error($sformatf("%s: DISCARD_COUNT reads %0d, expected no sample taken", what, discards));
+  expect_register(ADDRESS_OVERFLOW_COUNT, 16'h0, 16'hFFFF, what);
+  reset_after_test_mode();
+endtask
+
 task automatic test_resets();
   logic [15:0] nx_default;
   logic [15:0] ny_default;
@@ -321,7 +415,12 @@ task automatic test_resets();
       expect_discards(int'(value) + 16, $sformatf("samples after soft reset at input phase %0d", k));
     end
   end
-  run_frame(SCENE_NOISE, 63, 3, 1, no_patterns, 0, "frame after crossing resets");
+
+  // test mode, then a frame in functional mode
+  test_mode_capture(1'b0, 8);
+  test_mode_capture(1'b1, 8);
+  check_after_reset("after test mode");
+  run_frame(SCENE_NOISE, 63, 3, 1, no_patterns, 0, "frame after crossing resets and test mode");
 endtask
 
 // frame control: register map, SPI edge cases, refused starts, shadow configuration, mid-line start, framing errors
@@ -499,9 +598,32 @@ task automatic test_overflow();
   expect_samples(scene.size(), "overflow frame");
 endtask
 
+// BIST_BUSY holds for the 20,480 accesses and a few guard cycles after the
+// start acts, 6 to 8 cycles after the 24th SCLK edge. a read takes about 220
+// cycles, so each run times one end of the window.
+task automatic wait_bist_end(realtime start_edge, bit at_least, string what);
+  logic [15:0] status;
+  realtime read_at;
+  logic [15:0] expected;
+  string state;
+  state = at_least ? "the run busy for all its accesses" : "the run ended";
+  read_at = start_edge + (at_least ? 20480 : 20480 + 32) * period_ns;
+  expected = at_least ? BIST_BUSY : BIST_DONE;
+  if ($realtime < read_at)
+    #(read_at - $realtime);
+  else
+    error($sformatf("%s: the bench reached the end of the BIST run too late to time it", what));
+  read_status(status);
+  if ((status & (BIST_BUSY | BIST_DONE)) !== expected)
+    error($sformatf("%s: STATUS %04h at %0.0f cycles after the start, expected %s", what, status,
+                    (spi.cs_fall - start_edge) / period_ns, state));
+  wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 1.0e6, what);
+endtask
+
 // memory BIST: refused during traffic, a full run, and starts refused while it runs
 task automatic test_bist();
   logic [15:0] discards;
+  realtime start_edge;
   watchdog_ns = 3.0e6;
 
   make_scene(SCENE_KEYS, 127, 7, 1, {13, 14, 1});
@@ -517,12 +639,13 @@ task automatic test_bist();
   write_register(ADDRESS_CONTROL, CONTROL_CLEAR_STATUS);
   read_register(ADDRESS_DISCARD_COUNT, discards);
   write_register(ADDRESS_CONTROL, CONTROL_BIST_START);
+  start_edge = spi.last_edge;
   send_junk(50, 1);
   write_register(ADDRESS_CONTROL, CONTROL_START);
   write_register(ADDRESS_CONTROL, CONTROL_BIST_START);
   expect_register(ADDRESS_STATUS, BIST_BUSY | START_REFUSED | BIST_REFUSED,
                   BIST_BUSY | START_REFUSED | BIST_REFUSED | FRAME_ACTIVE | BIST_DONE, "starts while BIST runs");
-  wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 1.0e6, "BIST run");
+  wait_bist_end(start_edge, 1'b1, "BIST run");
   expect_register(ADDRESS_STATUS, 16'h0, BIST_FAIL_ANY | FRAME_ACTIVE, "BIST pass");
   expect_register(ADDRESS_BIST_FAIL, 16'h0, 16'hFFFF, "BIST pass flags");
   expect_discards(int'(discards) + 50, "samples during BIST");
@@ -540,18 +663,20 @@ task automatic test_bist();
 
   // a soft reset while BIST runs: the run goes on, starts stay refused
   write_register(ADDRESS_CONTROL, CONTROL_BIST_START);
+  start_edge = spi.last_edge;
   write_register(ADDRESS_CONTROL, CONTROL_SOFT_RESET);
   write_register(ADDRESS_CONTROL, CONTROL_START);
   expect_register(ADDRESS_STATUS, BIST_BUSY | START_REFUSED, BIST_BUSY | START_REFUSED | FRAME_ACTIVE, "start after a soft reset in BIST");
-  wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 1.0e6, "BIST run across a soft reset");
+  wait_bist_end(start_edge, 1'b0, "BIST run across a soft reset");
   expect_register(ADDRESS_BIST_FAIL, 16'h0, 16'hFFFF, "BIST across a soft reset");
 
   // the tables work after BIST, and BIST runs again after a frame
   run_frame(SCENE_KEYS, 63, 5, 1, {13, 14, 2}, 0, "frame after BIST");
   write_register(ADDRESS_CONTROL, CONTROL_CLEAR_STATUS);
   write_register(ADDRESS_CONTROL, CONTROL_BIST_START);
+  start_edge = spi.last_edge;
   expect_register(ADDRESS_STATUS, BIST_BUSY, BIST_BUSY | BIST_REFUSED, "BIST start after a frame");
-  wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 1.0e6, "second BIST run");
+  wait_bist_end(start_edge, 1'b0, "second BIST run");
   expect_register(ADDRESS_BIST_FAIL, 16'h0, 16'hFFFF, "second BIST pass flags");
   run_frame(SCENE_NOISE, 31, 3, 0, no_patterns, 0, "frame after the second BIST");
 endtask

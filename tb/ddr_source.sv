@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module ddr_source (
+  input  logic test_clock,
   output logic in_clk,
   output logic in_valid,
   output logic in_first,
@@ -17,6 +18,7 @@ module ddr_source (
   logic [17:0] halves [$];
   bit hold = 1'b0;
   bit running = 1'b0;
+  bit follow = 1'b0;
   longint valid_sent = 0;
   longint edges = 0;
 
@@ -29,10 +31,17 @@ module ddr_source (
     #(phase_ns);
     running = 1'b1;
     forever begin
-      #(half_period_ns);
-      if (pause_percent > 0 && $urandom % 100 < pause_percent)
-        #(1.0 + $urandom % 200);
-      in_clk = ~in_clk;
+      // in test mode in_clk copies the core clock, so the pin and the clock
+      // that test mode selects in its place never differ
+      if (follow) begin
+        @(test_clock);
+        in_clk = test_clock;
+      end else begin
+        #(half_period_ns);
+        if (pause_percent > 0 && $urandom % 100 < pause_percent)
+          #(1.0 + $urandom % 200);
+        in_clk = ~in_clk;
+      end
     end
   end
 

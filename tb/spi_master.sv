@@ -15,6 +15,8 @@ module spi_master (
   int edges = 24;
   int transfers = 0;
   realtime cs_rise = 0;
+  realtime cs_fall = 0;
+  realtime last_edge = 0;
 
   // one server process keeps the bit loop in one place
   logic [23:0] request = 24'h0;
@@ -44,6 +46,7 @@ module spi_master (
         #(cs_rise + gap_ns - $realtime);
       reply = 'x;
       spi_cs_n = 1'b0;
+      cs_fall = $realtime;
       spi_mosi = request[23];
       #(lead_ns - 1.0);
       for (int k = 0; k < edges; k++) begin
@@ -51,6 +54,7 @@ module spi_master (
           reply[23 - k] = spi_miso;
         #1.0;
         spi_sclk = 1'b1;
+        last_edge = $realtime;
         if (k == edges - 1)
           break;
         delay = launch_delay();
@@ -95,5 +99,10 @@ module spi_master (
   task automatic read(input logic [6:0] address, output logic [15:0] data);
     transfer(1'b0, address, 16'h0000, data);
   endtask
+
+  // test mode shifts spi_mosi on the core clock, outside any transfer
+  function void drive_mosi(bit value);
+    spi_mosi = value;
+  endfunction
 
 endmodule

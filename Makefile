@@ -17,11 +17,11 @@ vectors-check:
 	$(PYTHON) scripts/make_vectors.py --out build/vectors
 	diff -r -q -x README.rst -x '*.py' tests/cases build/vectors
 
-# testbench, its mutants and the sign-off checks that need only the sources
+# testbench, its mutants and coverage, the sign-off checks that need only the sources
 SIGNOFF_CORES ?= 6
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-bench
 
 # layout
 PLACED_DEF = $(PNR_RESULTS)/3_place.def

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Copy a folder of NET.current.csv files with one Metal1 segment over its DC limit.
 
-The first Metal1 row of the first file gets 1 A, far above the limit of any
-width that the grid draws. The current density check must fail on the copy.
+The first Metal1 wire segment of the first file gets 1 A, far above the limit
+of any width that the grid draws. The current density check must fail on the copy.
 """
 import csv
 import glob
 import os
-import re
 import shutil
 import sys
+
+HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+          "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
 
 def main():
@@ -20,18 +22,21 @@ def main():
     for path in files[1:]:
         shutil.copy(path, target)
 
-    with open(files[0], newline="") as handle:
-        rows = list(csv.reader(handle))
-    header = [re.sub(r"\s+", "", name).lower() for name in rows[0]]
-    layer_at = next(i for i, name in enumerate(header) if re.fullmatch(r"layer|layer_?name|metal", name))
-    current_at = next(i for i, name in enumerate(header) if re.fullmatch(r"(current|i|amps)(_?\(?(a|ma|ua)\)?)?", name))
-    unit = re.search(r"(ma|ua)\)?$", header[current_at])
-    value = {"ma": "1000", "ua": "1000000"}.get(unit.group(1) if unit else "", "1")
-    row = next(r for r in rows[1:] if len(r) > current_at and r[layer_at] == "Metal1")
-    row[current_at] = value
-    with open(os.path.join(target, os.path.basename(files[0])), "w", newline="") as handle:
-        csv.writer(handle).writerows(rows)
-    print("set a Metal1 segment of %s to 1 A" % os.path.basename(files[0]))
+    with open(files[0], newline="") as handle, \
+            open(os.path.join(target, os.path.basename(files[0])), "w", newline="") as copy:
+        reader = csv.reader(handle)
+        writer = csv.writer(copy, lineterminator="\n")
+        header = next(reader)
+        assert [name.strip() for name in header] == HEADER, "unexpected header %s" % ",".join(header)
+        writer.writerow(header)
+        changed = None
+        for row in reader:
+            if changed is None and row[0] == row[3] == "Metal1" and row[1:3] != row[4:6]:
+                row[6] = "1"
+                changed = row
+            writer.writerow(row)
+    assert changed, "no Metal1 segment in %s" % files[0]
+    print("set the Metal1 segment %s of %s to 1 A" % (",".join(changed[:6]), os.path.basename(files[0])))
 
 
 if __name__ == "__main__":

@@ -86,3 +86,46 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # detailed placement and its timing report
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# clock tree
+# The banks are taken off the tree before it is built and get their own
+# branch from the pad. Delay cells then hold back the register tree until the
+# bank clocks run ahead of the table unit's registers by the planned advance.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export CTS_CLUSTER_SIZE = 8
+export CLOCK_BRANCH_DIAMETER = 60
+export CLOCK_BRANCH_CELL = sg13g2_buf_16
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_TRIM_CELL = sg13g2_dlygate4sd1_1
+export BANK_MASTER = RM_IHPSG13_1P_2048x64_*
+export BANK_CLOCK_ADVANCE = 2.5
+export BANK_CLOCK_PINS = u_core.u_table.u_bank*.u_sram.u_macro/A_*CLK
+export TABLE_CLOCK_PINS = u_core.u_table.*/CLK
+export OUTPUT_CLOCK_PINS = u_core.u_out.*/CLK
+export FORWARD_CLOCK_PIN = u_pad_out_clk/c2p
+
+# Repair margins apply from the clock tree on. The floorplan stage also reads
+# the setup margin, so they are set only where make runs the later stages.
+# Hold into the SRAMs needs the 0.1 ns.
+ifeq ($(ROUTE_STAGES),1)
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+endif
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# detailed route and fill cells
+# Decap goes into every gap of four sites or more before detailed routing,
+# where it stays clean. Plain fill takes the rest after routing, because decap
+# placed after the wires breaks the Metal1 spacing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(REPO_DIR)/tools/final_report.tcl

@@ -111,3 +111,69 @@ pnr-check-bad-place:
 	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/unmatched PNR_SDC=$(PNR_BAD_WORK)/unmatched.sdc
 	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/macro POST_MACRO_PLACE_TCL=$(PNR_BAD_CASES)/illegal_macro.tcl
 	! $(PNR_BAD_MAKE) PNR_WORK=$(PNR_BAD_WORK)/supply POST_PDN_TCL=$(PNR_BAD_CASES)/open_supply.tcl
+
+# clock tree, routing and the final layout
+# These stages take the repair margins of the later stages, and their hooks
+# remove their own stage's result when they change, as above.
+PNR_LATE_MAKE = $(PNR_MAKE) ROUTE_STAGES=1
+PNR_LATE_INPUTS =
+
+define pnr_late_hook
+$(PNR_WORK)/$(1).stamp: FORCE
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $$@ $(foreach file,$(3),$(PNR_FLOW_DIR)/$(file))
+
+$(PNR_RESULTS)/$(2).removed: $(PNR_WORK)/$(1).stamp
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/$(2).odb
+	touch $$@
+
+PNR_LATE_INPUTS += $(PNR_RESULTS)/$(2).removed
+endef
+$(eval $(call pnr_late_hook,cts,4_1_cts,cts_prepare.tcl cts.tcl clock_measure.tcl))
+$(eval $(call pnr_late_hook,global_route,5_1_grt,global_route.tcl))
+$(eval $(call pnr_late_hook,detail_route,5_2_route,decap.tcl))
+
+PNR_KLAYOUT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PNR_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PNR_KLAYOUT_DIR) klayout -n sg13g2 -zz
+PNR_MERGED_GDS = $(PNR_RESULTS)/6_1_merged.gds
+PNR_SEAL_GDS = $(PNR_RESULTS)/6_2_sealed.gds
+PNR_FINAL_GDS = $(PNR_RESULTS)/6_final.gds
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-final-timing
+
+pnr-cts: $(PNR_INPUTS) $(PNR_LATE_INPUTS)
+	$(PNR_MAKE) place
+	$(PNR_LATE_MAKE) cts
+	$(call pnr_views,4_cts)
+
+# Congestion and timing are judged here, ahead of detailed routing.
+pnr-grt: pnr-cts
+	$(PNR_LATE_MAKE) grt
+
+pnr-route: pnr-grt
+	$(PNR_LATE_MAKE) route
+
+pnr-final: pnr-route
+	$(PNR_LATE_MAKE) $(PNR_RESULTS)/6_final.def
+	$(call pnr_image,6_final)
+	$(MAKE) --no-print-directory -f $(PNR_FLOW_DIR)/flow.mk pnr-gds pnr-final-timing
+
+# The flow merges the cells into the layout, then the seal ring and the
+# density fill go into its top cell.
+pnr-gds:
+	$(PNR_LATE_MAKE) $(PNR_MERGED_GDS)
+	die=$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(PNR_RESULTS)/6_final.def); \
+	  keepout=$$(awk '/- PLACEMENT RECT/ { print $$5 / 1000, $$6 / 1000, $$9 / 1000, $$10 / 1000; exit }' $(PNR_RESULTS)/6_final.def); \
+	  set -- $$die; \
+	  $(PNR_KLAYOUT) -r $(PNR_KLAYOUT_DIR)/tech/scripts/sealring.py -rd width=$$(($$3 - $$1)) -rd height=$$(($$4 - $$2)) \
+	    -rd offset_x=$$1 -rd offset_y=$$2 -rd output=$(PNR_RESULTS)/sealring.gds && \
+	  $(PNR_KLAYOUT) -r $(PNR_FLOW_DIR)/seal_ring.py -rd input=$(PNR_MERGED_GDS) -rd die_area="$$die" \
+	    -rd seal=$(PNR_RESULTS)/sealring.gds -rd output=$(PNR_SEAL_GDS) && \
+	  $(PNR_KLAYOUT) -r $(PNR_FLOW_DIR)/fill_tiles.py -rd input=$(PNR_SEAL_GDS) -rd output=$(PNR_FINAL_GDS) \
+	    -rd keepout="$$keepout" -rd report=$(PNR_WORK)/reports/ihp-sg13g2/cuanza/base/6_fill.rpt
+
+# Timing from extracted wires, one corner in each session, so that the
+# forwarded clock is timed as sign-off times it.
+pnr-final-timing:
+	TIMING_CORNER=slow $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow
+	TIMING_CORNER=fast $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_fast

@@ -13,3 +13,10 @@ netlist_placement,detailed placement,-0.364,-6.114,0.000,,,563984
 netlist_placement stock tree,global route,-0.42,-2.58,,0,,
 ci_placement 5dae47b,detailed placement,-0.751,-6.194,0.000,,,
 ci_placement 3a8cee8,detailed placement,0.03,0.000,-0.003,,,583239
+bank_clock_advance first placement,clock tree,0.812,0.000,0.101,,,
+global_route_layers Metal2 0.65,global route,1.084,0.000,,23,,
+global_route_layers Metal2 0.6,global route,1.086,0.000,,4,,
+first_route stale bank latency,global route,-2.490,,,,,
+first_route,clock tree,0.229,0.000,0.100,,,
+first_route,global route,0.737,0.000,0.100,16,,
+first_route,detailed route extracted,0.782,0.000,0.058,16,0,604573

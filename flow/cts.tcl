@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] clock_measure.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set branch_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_BRANCH_DIAMETER)]
+
+proc pad_pin { block port pin } {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isPad] } {
+      return [$inst findITerm $pin]
+    }
+  }
+  error "port $port has no pad"
+}
+
+proc branch_cells { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] getType] == "CORE" } {
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend cells {*}[branch_cells [$output getNet]]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc fix_branch { driver } {
+  set cells [list $driver {*}[branch_cells [[$driver findITerm X] getNet]]]
+  foreach inst $cells {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+  return [llength $cells]
+}
+
+# root of the clock tree
+set clock_input [pad_pin $block clk p2c]
+set root_net [$clock_input getNet]
+set register_inputs {}
+set register_pins {}
+foreach iterm [$root_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend register_inputs $iterm
+    lappend register_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+set pin_box [$clock_input getBBox]
+set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set root_y [expr { [[$block getCoreArea] yMin] + 2 * $row_height }]
+
+# bank branch
+# It leaves the pad ahead of the register tree, and the tree builder gives it
+# its own buffers to the sixteen clock pins of the banks.
+set bank_net [odb::dbNet_create $block bank_clock]
+$bank_net setSigType CLOCK
+set bank_root [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] bank_clock_root]
+$bank_root setLocation $root_x $root_y
+$bank_root setPlacementStatus PLACED
+[$bank_root findITerm A] connect $root_net
+[$bank_root findITerm X] connect $bank_net
+foreach inst [$block getInsts] {
+  if { [string match $::env(BANK_MASTER) [[$inst getMaster] getName]] } {
+    foreach pin {A_CLK A_BIST_CLK} {
+      [$inst findITerm $pin] connect $bank_net
+    }
+  }
+}
+global_connect
+clock_tree_synthesis -clk_nets bank_clock {*}$branch_args
+estimate_parasitics -placement
+
+# register delay
+# The banks' read data is late at the slow corner, so the registers behind
+# the tree wait for it: delay cells go between the pad and the root of the
+# register tree until the banks run far enough ahead.
+set target $::env(BANK_CLOCK_ADVANCE)
+set arrivals [clock_arrivals]
+set delay_cells {}
+while { [dict get $arrivals advance] < $target } {
+  if { [llength $delay_cells] >= 12 } {
+    error "bank clock advance stays at [dict get $arrivals advance] ns after [llength $delay_cells] delay cells"
+  }
+  set shortfall [expr { $target - [dict get $arrivals advance] }]
+  set cell [expr { $shortfall > 0.4 ? $::env(CLOCK_DELAY_CELL) : $::env(CLOCK_TRIM_CELL) }]
+  set x [expr { double($root_x) / $dbu }]
+  set y [expr { double($root_y + (1 + [llength $delay_cells]) * $row_height) / $dbu }]
+  lappend delay_cells [insert_buffer -buffer_cell $cell -load_pins $register_pins -location [list $x $y] \
+    -buffer_name clock_delay -net_name clock_delay]
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals]
+  puts [format "bank clock advance %.3f ns after %s" [dict get $arrivals advance] $cell]
+}
+set register_net [[lindex $register_inputs 0] getNet]
+
+# forwarded clock
+# out_clk leaves from the root of the register tree, so that it is never later
+# than the output registers' clock and keeps margin for out_ready.
+set forward_pin [pad_pin $block out_clk c2p]
+$forward_pin disconnect
+set forward_net [odb::dbNet_create $block out_clock]
+$forward_net setSigType CLOCK
+set forward_root [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] out_clock_root]
+$forward_root setLocation $root_x [expr { $root_y + 14 * $row_height }]
+$forward_root setPlacementStatus PLACED
+[$forward_root findITerm A] connect $register_net
+[$forward_root findITerm X] connect $forward_net
+$forward_pin connect $forward_net
+global_connect
+clock_tree_synthesis -clk_nets out_clock {*}$branch_args
+
+# The repairs below must keep the branches and the delay as they are.
+set fixed [expr { [fix_branch $bank_root] + [fix_branch $forward_root] }]
+foreach inst $delay_cells {
+  set_dont_touch $inst
+  incr fixed
+}
+puts "clock cells kept from repair: $fixed"
+detailed_placement
+
+# timing repair on the built tree
+# Until the tree is built, the constraints hold the bank pins ahead by an
+# ideal latency. It is taken off here, because the bank branch gives the
+# advance now, and the repairs would otherwise count it twice.
+unset_clock_latency [get_pins $::env(BANK_CLOCK_PINS)]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [clock_arrivals]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/4_clock.rpt
+set handle [open $report w]
+puts $handle "after the tree, before repair\n[clock_summary $arrivals]\ndelay cells: [llength $delay_cells]"
+close $handle
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set arrivals [clock_arrivals]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set handle [open $report a]
+puts $handle "\nafter repair\n[clock_summary $arrivals]"
+close $handle
+report_clock_latency -corner slow >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_wns -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report

@@ -1,10 +1,13 @@
 include = "signoff/cuanza.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr/results/ihp-sg13g2/cuanza/base"
+
 [files]
 synth = "build/syn/cuanza_chip.v"
-def = "build/pnr/results/ihp-sg13g2/cuanza/base/6_final.def"
-gds = "build/pnr/results/ihp-sg13g2/cuanza/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # pads
 # the kit's views leave out the pad cells, so each list adds them
@@ -59,6 +62,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and scan_en selects them"
 
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
 # crossings
 [[crossing]]
 scheme = "other"
@@ -110,3 +119,9 @@ reason = "status snapshots and configuration words stay still while spi_cs_n is 
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "the 10 pF board load lies above the output pads' Liberty limit but inside their delay tables"
+
+# decks
+# the extra rules run on one core and take over an hour on a 3.7 mm die, and
+# a release run of a design of this size leaves them out as well
+[decks]
+extra_rules = false

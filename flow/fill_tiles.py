@@ -108,11 +108,14 @@ def fill_boxes(region, target, width, height, space):
     scratch = layout.create_cell("fill_scratch")
     # The area left between wires and earlier boxes is one polygon with
     # hundreds of thousands of holes, on which the fill takes many minutes.
-    # Broken into pieces of at most 64 corners it takes seconds.
-    scratch.fill_region(region.break_(64, 0.0), box_index, footprint, None)
+    # Broken into pieces of at most 64 corners it takes seconds, but breaking
+    # loses a few holes, so boxes that leave the area are dropped again.
+    pieces = region.dup()
+    pieces.break_(64, 0.0)
+    scratch.fill_region(pieces, box_index, footprint, None)
     scratch.flatten(True)
-    boxes = pya.Region(scratch.shapes(target))
-    top.shapes(target).insert(scratch.shapes(target))
+    boxes = pya.Region(scratch.shapes(target)).inside(region)
+    top.shapes(target).insert(boxes)
     layout.delete_cell(scratch.cell_index())
     # flattening prunes the box cell already where it was used
     if layout.is_valid_cell_index(box_index):

@@ -132,7 +132,10 @@ Not checked
 -----------
 
 The full DRC and LVS decks, the stricter antenna deck and sign-off were not
-run. Timing was not read again with the fill in the extraction.
+run. Breaking the free area into pieces before the fill loses some of its
+holes, so fill boxes of this layout can overlap wires there; the fill script
+now keeps only the boxes that lie inside the free area, but that version was
+not run on the whole layout. Timing was not read again with the fill in the extraction.
 
 The BIST constraints, read on the same parasitics, give the functional
 figures. In shift mode setup is met (+18.7 ns), but hold misses at the tester

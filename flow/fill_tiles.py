@@ -26,6 +26,7 @@ FILL = {
     "TopMetal2": (134, 5.0, "wires over macros", [(5.0, 10.0, 3.0)]),
 }
 FILL_DATATYPE = 22
+GRID = 0.005
 SEAL_LAYER = (39, 0)
 SEAL_MARGIN = 10.0
 PAD_RING = ("sg13g2_IO", "sg13g2_Filler", "sg13g2_Corner", "bondpad")
@@ -109,12 +110,15 @@ def fill_boxes(region, target, width, height, space):
     # The area left between wires and earlier boxes is one polygon with
     # hundreds of thousands of holes, on which the fill takes many minutes.
     # Broken into pieces of at most 64 corners it takes seconds, but breaking
-    # loses a few holes, so boxes that leave the area are dropped again.
+    # loses a few holes, so boxes that leave the area are dropped again. The
+    # boxes are snapped to the manufacturing grid, which the fill's own
+    # offsets do not keep.
     pieces = region.dup()
     pieces.break_(64, 0.0)
     scratch.fill_region(pieces, box_index, footprint, None)
     scratch.flatten(True)
-    boxes = pya.Region(scratch.shapes(target)).inside(region)
+    boxes = pya.Region(scratch.shapes(target))
+    boxes = boxes.not_interacting(boxes - region).snapped(to_dbu(GRID), to_dbu(GRID))
     top.shapes(target).insert(boxes)
     layout.delete_cell(scratch.cell_index())
     # flattening prunes the box cell already where it was used

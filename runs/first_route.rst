@@ -94,7 +94,7 @@ floorplan but an earlier route.
 The second and third passes first took over 20 minutes on Metal3 alone,
 because the area left between the wires and the first boxes is a single
 polygon with some hundred thousand holes. Broken into pieces of at most 64
-corners before each pass, the whole fill takes 3.3 minutes.
+corners before each pass, the whole fill takes about four minutes.
 
 ========================  ==========  ===========  ============
 layer                     fill (mm2)  two passes   three passes
@@ -102,10 +102,10 @@ layer                     fill (mm2)  two passes   three passes
 Activ                     0.479       39.07%       38.93%
 GatPoly (no fill)                     18.75%       18.73%
 Metal1                    0.677       42.57%       42.56%
-Metal2                    3.125       39.67%       40.58%
-Metal3                    2.240       47.00%       47.85%
-Metal4                    2.113       48.00%       49.08%
-Metal5                    3.308       50.83%       52.96%
+Metal2                    2.983       39.67%       39.65%
+Metal3                    2.227       47.00%       47.79%
+Metal4                    2.099       48.00%       49.04%
+Metal5                    3.225       50.83%       52.71%
 TopMetal1                 1.688       46.21%       46.39%
 TopMetal2                 2.368       41.42%       41.88%
 windows under 25%                     2            0
@@ -123,19 +123,45 @@ fill cells                               0.5 s
 extraction and final report              6 s
 GDS merge of the cells                   15 s
 seal ring                                10 s
-metal and Activ fill                     3.3 min
+metal and Activ fill                     4.2 min
 timing, two corners                      10 s
 density deck                             14 min
 =======================================  ========
 
+Rule check of the merged layout
+-------------------------------
+
+The kit's DRC deck without the extra rules and without density (60 minutes
+on six processes) found, on the first filled layout:
+
+=====================================  =========  ===========================
+rule                                   markers    cause
+=====================================  =========  ===========================
+Metal2 to Metal5 fill off grid         985,279    fill offsets off 5 nm
+M2Fil.c to M5Fil.c                     12,809     fill 0.015 um from wires
+M2Fil.a2 to M5Fil.a2                   2,312      fill boxes touching
+Pad.fR (exit length, recommended)      1,029      bond pad against I/O cell
+Metal1 pin off grid                    9,064      inside the kit's I/O cells
+=====================================  =========  ===========================
+
+The first three came from the fill. Breaking the fill area into small pieces
+loses some of its holes, so boxes landed on wires and on boxes of the earlier
+passes, and the fill chose its own offsets in each piece. Boxes that leave
+the area are now dropped, and every box is snapped to the 5 nm grid. The
+Pad.fR markers sit where each bond pad meets its pad cell (one per pad on
+Metal3 to TopMetal1), and the off-grid Metal1 pins lie in
+``sg13g2_Clamp_P15N15D`` inside ``sg13g2_IOPadOut30mA``, as the kit draws
+it. No other rule of the deck was broken.
+
+On the corrected layout the fill tables report nothing, the grid check only
+the kit's Metal1 pins, and the density deck no violation (the figures in the
+density table above).
+
 Not checked
 -----------
 
-The full DRC and LVS decks, the stricter antenna deck and sign-off were not
-run. Breaking the free area into pieces before the fill loses some of its
-holes, so fill boxes of this layout can overlap wires there; the fill script
-now keeps only the boxes that lie inside the free area, but that version was
-not run on the whole layout. Timing was not read again with the fill in the extraction.
+LVS, the deck's extra rules, the stricter antenna deck and sign-off were not
+run. Timing was not read again with the fill in the extraction.
 
 The BIST constraints, read on the same parasitics, give the functional
 figures. In shift mode setup is met (+18.7 ns), but hold misses at the tester

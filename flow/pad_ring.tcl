@@ -103,4 +103,27 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset "5.0 -$::env(IO_BONDPAD_SIZE)" $pads
 place_io_terminals */pad
+
+# one pin a port
+# The terminals come from both the pad cell's pin and the bond pad. The
+# router's checker takes one pin a port (DRT-0302), so the bond pad stays.
+foreach bterm [$block getBTerms] {
+  set largest ""
+  set largest_area 0
+  foreach bpin [$bterm getBPins] {
+    set area 0
+    foreach box [$bpin getBoxes] {
+      set area [expr { $area + double([$box getDX]) * [$box getDY] }]
+    }
+    if { $area > $largest_area } {
+      set largest $bpin
+      set largest_area $area
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    if { $bpin != $largest } {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
 remove_io_rows

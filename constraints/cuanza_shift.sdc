@@ -23,9 +23,13 @@ set_load 10.0 [all_outputs]
 
 # tester
 set tester_budget [expr {0.4 * $shift_period}]
-set tester_inputs [get_ports {rst_n in_data[*] in_valid in_first out_ready spi_cs_n spi_mosi scan_in[*]}]
+set tester_inputs [get_ports {rst_n in_data[*] in_valid in_first spi_cs_n spi_mosi scan_in[*]}]
 set tester_outputs [get_ports {out_data[*] out_valid spi_miso scan_out[*]}]
 set_input_delay -clock clk -max $tester_budget $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max $tester_budget $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
+
+# out_ready is launched by the receiver on the forwarded clock, in this mode as in the functional one
+set_input_delay -clock out_clk -max $tester_budget [get_ports out_ready]
+set_input_delay -clock out_clk -min 0.0 [get_ports out_ready]

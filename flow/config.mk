@@ -61,6 +61,12 @@ export IO_NORTH_PINS = VDD VSS IOVDD IOVSS VDD VSS
 export MONITOR_KEEPOUT = 400
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
+# input capture
+# The strip lies between the west edge of the core and the line buffers, and
+# between the two west banks with their row gap.
+export INPUT_CLOCK_MUX = u_core.u_reset.u_in_clock.u_cell
+export INPUT_REGION = 0 700 90 2300
+
 # macros and rows
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROW_GAP = 40
@@ -86,6 +92,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # detailed placement and its timing report
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export SPARE_DISTANCE = 250
 
 # clock tree
 # The banks are taken off the tree before it is built and get their own
@@ -106,6 +113,11 @@ export BANK_CLOCK_PINS = u_core.u_table.u_bank*.u_sram.u_macro/A_*CLK
 export TABLE_CLOCK_PINS = u_core.u_table.*/CLK
 export OUTPUT_CLOCK_PINS = u_core.u_out.*/CLK
 export FORWARD_CLOCK_PIN = u_pad_out_clk/c2p
+export TEST_CLOCK_PINS = u_core.u_reset.u_in_clock.u_cell/A1 u_core.u_reset.u_spi_clock.u_cell/A1
+export TEST_CLOCK_ROOT_CELL = sg13g2_dlygate4sd3_1
+export CAPTURE_CLOCK_PINS = u_core.u_input.rise_data*/CLK u_core.u_input.rise_valid*/CLK u_core.u_input.rise_first*/CLK
+export CAPTURE_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CAPTURE_BUFFER_CELL = sg13g2_buf_4
 
 # Repair margins apply from the clock tree on. The floorplan stage also reads
 # the setup margin, so they are set only where make runs the later stages.
@@ -114,6 +126,18 @@ ifeq ($(ROUTE_STAGES),1)
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 endif
+
+# shift-mode hold
+# Hold and reset removal in shift mode are repaired after the tree with the
+# shift constraints, the reset by delay cells after its pad.
+export SHIFT_HOLD_MARGIN = 0.3
+export RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
+# 50 ns scan period less the 12.5 ns half period, plus the 5 ns functional
+# budget and 1.5 ns for the test clock's longer path to the input registers
+export SHIFT_INPUT_BUS_DELAY = 44
+# 50 ns less the 10 ns crossing bound, plus the 4.7 ns functional budget and
+# 1.3 ns of the test clock's latency at the input registers
+export SHIFT_SCAN_IN_DELAY = 46
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -20,7 +20,7 @@ proc branch_cells { net } {
   set cells {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [[$inst getMaster] getType] == "CORE" } {
+    if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
       lappend cells $inst
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -81,6 +81,30 @@ global_connect
 clock_tree_synthesis -clk_nets bank_clock {*}$branch_args
 estimate_parasitics -placement
 
+# test clock branch
+set test_net [odb::dbNet_create $block test_clock]
+$test_net setSigType CLOCK
+set test_root [odb::dbInst_create $block [$db findMaster $::env(TEST_CLOCK_ROOT_CELL)] test_clock_root]
+$test_root setLocation $root_x [expr { $root_y + 28 * $row_height }]
+$test_root setPlacementStatus PLACED
+[$test_root findITerm A] connect $root_net
+[$test_root findITerm X] connect $test_net
+# The tree builder may have cloned a mux while its test pin was off the
+# tree, so each clone's pin joins the branch too.
+foreach name $::env(TEST_CLOCK_PINS) {
+  lassign [split $name /] inst_name pin_name
+  set clone_pattern "clone_*_[string map {. _} $inst_name]"
+  foreach inst [$block getInsts] {
+    if { [$inst getName] == $inst_name || [string match $clone_pattern [$inst getName]] } {
+      [$inst findITerm $pin_name] connect $test_net
+      puts "test clock pin [$inst getName]/$pin_name"
+    }
+  }
+}
+global_connect
+clock_tree_synthesis -clk_nets test_clock {*}$branch_args
+estimate_parasitics -placement
+
 # register delay
 # The banks' read data is late at the slow corner, so the registers behind
 # the tree wait for it: delay cells go between the pad and the root of the
@@ -121,9 +145,30 @@ $forward_pin connect $forward_net
 global_connect
 clock_tree_synthesis -clk_nets out_clock {*}$branch_args
 
+# capture clock balance
+# The rising-edge capture registers hang on the in_clk tree directly, while
+# the FIFO entries come later, behind the inverter, the write clock mux and
+# their clock gates. The input bus is timed against the mean of both, so a
+# delay cell goes ahead of the capture registers on each of their leaves,
+# with a buffer after it to keep the clock slew.
+set capture_leaves [dict create]
+foreach pin [get_pins $::env(CAPTURE_CLOCK_PINS)] {
+  dict lappend capture_leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+set capture_cells {}
+dict for {net pins} $capture_leaves {
+  set driver [insert_buffer -buffer_cell $::env(CAPTURE_BUFFER_CELL) -load_pins $pins \
+    -buffer_name capture_buffer -net_name capture_buffer]
+  set driver_input [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
+  lappend capture_cells $driver [insert_buffer -buffer_cell $::env(CAPTURE_DELAY_CELL) \
+    -load_pins [get_full_name $driver_input] -buffer_name capture_delay -net_name capture_delay]
+}
+puts "capture clock cells: [llength $capture_cells] for [llength [get_pins $::env(CAPTURE_CLOCK_PINS)]] registers"
+detailed_placement
+
 # The repairs below must keep the branches and the delay as they are.
-set fixed [expr { [fix_branch $bank_root] + [fix_branch $forward_root] }]
-foreach inst $delay_cells {
+set fixed [expr { [fix_branch $bank_root] + [fix_branch $forward_root] + [fix_branch $test_root] }]
+foreach inst [concat $delay_cells $capture_cells] {
   set_dont_touch $inst
   incr fixed
 }

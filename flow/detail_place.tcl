@@ -1,3 +1,6 @@
+# spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # placed timing with estimated wires and ideal clocks
 set report $::env(REPORTS_DIR)/3_timing.rpt
 estimate_parasitics -placement

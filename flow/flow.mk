@@ -24,6 +24,7 @@ PNR_LEFS = $(PNR_KIT_LEF)/sg13g2_tech.lef $(PNR_KIT_LEF)/sg13g2_stdcell.lef $(PN
   $(PNR_KIT_LEF)/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
 check_floorplan = python3 $(PNR_REPO_DIR)/scripts/check_floorplan.py $(1) --settings $(PNR_FLOW_DIR)/config.mk --lef $(PNR_LEFS)
 check_topmetal2 = python3 $(PNR_REPO_DIR)/scripts/check_topmetal2_spacing.py $(1) --lef $(PNR_LEFS)
+check_spares = python3 $(PNR_REPO_DIR)/scripts/check_spare_cells.py $(1) --lef $(PNR_LEFS)
 
 define pnr_views
 	ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def VERILOG_FILE=$(PNR_RESULTS)/$(1).v \
@@ -61,7 +62,7 @@ PNR_INPUTS += $(PNR_RESULTS)/$(2).removed
 endef
 $(eval $(call pnr_hook,floorplan,2_1_floorplan,floorplan scan_replace))
 $(eval $(call pnr_hook,global_place,3_3_place_gp,global_place scan_stitch place_checks))
-$(eval $(call pnr_hook,detail_place,3_5_place_dp,detail_place))
+$(eval $(call pnr_hook,detail_place,3_5_place_dp,detail_place spare_cells))
 
 .PHONY: pnr-floorplan pnr-global-place pnr-place pnr-image pnr-check-bad-floorplan pnr-check-bad-place FORCE
 
@@ -85,6 +86,7 @@ pnr-place: $(PNR_INPUTS)
 	$(call pnr_views,3_place)
 	$(call check_floorplan,$(PNR_RESULTS)/3_place.def)
 	$(call check_topmetal2,$(PNR_RESULTS)/3_place.def)
+	$(call check_spares,$(PNR_RESULTS)/3_place.def)
 
 pnr-image: pnr-place
 	$(call pnr_image,3_place)
@@ -104,6 +106,8 @@ pnr-check-bad-floorplan:
 	! $(call check_floorplan,$(PNR_BAD_WORK)/floorplan.def)
 	python3 $(PNR_BAD_CASES)/bad_topmetal2.py $(PNR_PLACED) $(PNR_BAD_WORK)/topmetal2.def
 	! $(call check_topmetal2,$(PNR_BAD_WORK)/topmetal2.def)
+	python3 $(PNR_BAD_CASES)/bad_spare_cells.py $(PNR_PLACED) $(PNR_BAD_WORK)/spare_cells.def
+	! $(call check_spares,$(PNR_BAD_WORK)/spare_cells.def)
 
 pnr-check-bad-place:
 	mkdir -p $(PNR_BAD_WORK)
@@ -144,7 +148,20 @@ PNR_FINAL_GDS = $(PNR_RESULTS)/6_final.gds
 pnr-cts: $(PNR_INPUTS) $(PNR_LATE_INPUTS)
 	$(PNR_MAKE) place
 	$(PNR_LATE_MAKE) cts
+	$(MAKE) --no-print-directory -f $(PNR_FLOW_DIR)/flow.mk $(PNR_RESULTS)/4_2_shift_hold.odb
 	$(call pnr_views,4_cts)
+
+# Shift-mode hold repair runs in a session of its own on the built tree, and
+# its result takes the place of the tree stage's for the routing stages.
+PNR_SHIFT_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_shift.sdc
+
+$(PNR_WORK)/shift_hold.stamp: FORCE
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_FLOW_DIR)/shift_hold.tcl $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
+
+$(PNR_RESULTS)/4_2_shift_hold.odb: $(PNR_RESULTS)/4_1_cts.odb $(PNR_WORK)/shift_hold.stamp
+	SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $@ $(PNR_RESULTS)/4_cts.odb
 
 # Congestion and timing are judged here, ahead of detailed routing.
 pnr-grt: pnr-cts

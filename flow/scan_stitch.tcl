@@ -125,9 +125,11 @@ dict for {name domain} $flops {
 }
 
 # order
-# Domains follow one another from the smallest to the largest, and each is
+# Domains follow one another from the largest to the smallest, and each is
 # walked as a serpentine over strips of the core, west to east and back. The
-# chains are then cut from that one sequence.
+# chains are then cut from that one sequence. The core clock's domain comes
+# first, so that no scan input feeds an input or spi register, whose path
+# from the pin the functional mode bounds as a crossing.
 set core_bottom [[$block getCoreArea] yMin]
 set units {}
 dict for {name domain} $flops {
@@ -146,7 +148,7 @@ dict for {name domain} $flops {
 set units [lsort -integer -index 3 $units]
 set units [lsort -integer -index 2 $units]
 set units [lsort -index 1 $units]
-set units [lsort -integer -index 0 $units]
+set units [lsort -integer -decreasing -index 0 $units]
 
 set total [dict size $flops]
 set chains {}

@@ -80,6 +80,11 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]

@@ -15,6 +15,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 KEEPOUT_LAYERS = SIGNAL_LAYERS + ["Via1", "Via2", "Via3", "Via4"]
 BANK_ORIENT = {0: "N", 1: "N", 2: "N", 3: "N", 4: "FS", 5: "FS", 6: "FS", 7: "FS"}
 BUFFER_ORIENT = {0: "N", 1: "FS"}
+SPARE = re.compile(r"spare_\d+_")
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -351,10 +352,12 @@ def trace_chains(design, chains):
         if last and re.search(r"sync.*first", last):
             faults.append("scan chain from %s ends on %s, the first stage of a synchronizer" % (scan_in, last))
         lengths.append(flops)
-    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdfrb")}
+
+    # spare flops stay out of scan, and the spare-cell check judges them
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdfrb") and not SPARE.match(name)}
     if flops - members:
         faults.append("%d scan flops are in no chain, such as %s" % (len(flops - members), sorted(flops - members)[0]))
-    unswapped = [name for name, master in masters.items() if re.match(r"sg13g2_dfrb", master)]
+    unswapped = [name for name, master in masters.items() if re.match(r"sg13g2_dfrb", master) and not SPARE.match(name)]
     if unswapped:
         faults.append("%d flops have no scan input, such as %s" % (len(unswapped), unswapped[0]))
     print("scan chains: %s flops" % "/".join(map(str, lengths)))

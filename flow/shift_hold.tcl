@@ -1,0 +1,104 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# shift mode on the built tree
+# The functional repair saw scan enable and test mode held low, so no shift
+# path and no path through the reset bypass was repaired. In shift mode the
+# tester drives every input against the clock pin, and the tree delays the
+# registers' clock by several nanoseconds.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+# functional window of the input bus
+# The shift budget leaves the input bus most of the 50 ns scan period, far
+# more than it has in the functional mode, where each half is captured half
+# an in_clk period after its latest change. The bus gets that window here,
+# so that hold repair cannot spend it.
+set_input_delay -clock clk -max $::env(SHIFT_INPUT_BUS_DELAY) [get_ports {in_data[*] in_valid in_first}]
+
+# The first register of a chain can be an input register, which the scan
+# input reaches through the functional mode's 10 ns crossing bound.
+set_input_delay -clock clk -max $::env(SHIFT_SCAN_IN_DELAY) [get_ports {scan_in[*]}]
+estimate_parasitics -placement
+
+set margin $::env(SHIFT_HOLD_MARGIN)
+set report $::env(REPORTS_DIR)/4_shift_hold.rpt
+set handle [open $report w]
+puts $handle "before repair"
+close $handle
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+
+proc reset_slack { } {
+  set paths [find_timing_paths -path_delay min -from [get_ports rst_n] -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "no timing path from rst_n"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc pad_output { block port } {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      return [[$iterm getInst] findITerm p2c]
+    }
+  }
+  error "port $port has no pad"
+}
+
+# reset delay
+# rst_n reaches the synchronizers, and in test mode every register through
+# the bypass muxes, so its removal checks are met by delay cells right after
+# its pad, ahead of the whole reset tree.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pad_pin [pad_output $block rst_n]
+set pad_box [$pad_pin getBBox]
+set delay_x [expr { double([$pad_box xMin] + [$pad_box xMax]) / 2 / $dbu }]
+set core_y [[$block getCoreArea] yMin]
+set delay_cells 0
+set slack [reset_slack]
+set handle [open $report a]
+puts $handle [format "reset removal slack before %.3f ns" $slack]
+close $handle
+while { $slack < $margin } {
+  if { $delay_cells >= 16 } {
+    error [format "reset removal slack stays at %.3f ns after %d delay cells" $slack $delay_cells]
+  }
+  set delay_y [expr { double($core_y + (2 + $delay_cells) * $row_height) / $dbu }]
+  set net [$pad_pin getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(RESET_DELAY_CELL) -location [list $delay_x $delay_y] \
+    -buffer_name reset_delay -net_name reset_delay
+  incr delay_cells
+  detailed_placement
+  estimate_parasitics -placement
+  set slack [reset_slack]
+  puts [format "reset removal slack %.3f ns after %d delay cells" $slack $delay_cells]
+}
+set handle [open $report a]
+puts $handle [format "reset removal slack %.3f ns with %d delay cells" $slack $delay_cells]
+close $handle
+
+# hold repair
+# Setup keeps its shift-mode margin of zero here. The functional setup
+# repair at global routing follows.
+repair_timing -hold -hold_margin $margin -setup_margin 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set handle [open $report a]
+puts $handle "\nafter repair"
+close $handle
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -from [get_ports rst_n] -digits 3 >> $report
+
+write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb

@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/flow.mk
 
 .PHONY: all test-model vectors-check bench early-synth early-place floorplan-check checks-bad ci place signoff clean
+.PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
+.PHONY: signoff-topmetal2 signoff-floorplan
 
 all: place
 
@@ -53,6 +55,116 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# sign-off
+# Each own check judges the final layout and must also fail on a bad copy of it.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_IR ?= $(SIGNOFF_OUT)/ir
+SIGNOFF_CHECKS ?= build/signoff-checks
+SIGNOFF_BAD = $(SIGNOFF_CHECKS)/bad
+SIGNOFF_LAYOUT = $(patsubst $(CURDIR)/%,%,$(PNR_RESULTS))
+FINAL_DEF = $(SIGNOFF_LAYOUT)/6_final.def
+SIGNOFF_SCAN = $(SIGNOFF_CHECKS)/scan
+FINAL_NETLIST = $(SIGNOFF_SCAN)/6_final.v
+
+# The flow removes the routing obstructions before it writes 6_final.def, so
+# the floorplan check reads a DEF written again from 6_final.odb, which still
+# holds the keep-out's obstructions.
+BLOCKED_DEF = $(SIGNOFF_CHECKS)/6_final_blocked.def
+
+SIGNOFF_BUILD = synth signoff-layout
+SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
+  signoff-density signoff-topmetal2 signoff-floorplan
+
+# every check runs, but nothing is judged once the build fails
+signoff:
+	@summary=$(SIGNOFF_CHECKS)/summary.txt; \
+	rm -rf $(SIGNOFF_CHECKS); mkdir -p $(SIGNOFF_CHECKS); \
+	built=yes; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ $$built = no ]; then echo "not run $$step" >> $$summary; continue; fi; \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "passed  $$step" >> $$summary; \
+	  else \
+	    echo "=== make $$step failed"; echo "failed  $$step" >> $$summary; failed=$$((failed + 1)); \
+	    case " $(SIGNOFF_BUILD) " in *" $$step "*) built=no;; esac; \
+	  fi; \
+	done; \
+	cat $$summary; \
+	echo "signoff: $$failed step(s) failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-layout:
+	$(MAKE) --no-print-directory -f flow/flow.mk pnr-final
+
+# sign-off run
+# SIGNOFF OPEN exits 0 as well, so only the verdict line counts.
+signoff-run:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) 2>&1 \
+	  | tee $(SIGNOFF_CHECKS)/signoff-run.log
+	tail -1 $(SIGNOFF_CHECKS)/signoff-run.log | grep -q '^SIGNOFF PASS'
+
+# final netlist and database
+$(FINAL_NETLIST) $(BLOCKED_DEF) &: $(SIGNOFF_LAYOUT)/6_final.odb
+	mkdir -p $(SIGNOFF_SCAN)
+	ODB_FILE=$< DEF_FILE=$(abspath $(BLOCKED_DEF)) VERILOG_FILE=$(abspath $(FINAL_NETLIST)) \
+	  $(PNR) -exit flow/write_views.tcl > $(SIGNOFF_CHECKS)/write_views.log 2>&1
+
+# simulations of the final netlist
+signoff-xcheck: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tests/xcheck/Makefile XCHECK_DIR=$(SIGNOFF_CHECKS)/xcheck XCHECK_NETLISTS=$(FINAL_NETLIST) xcheck
+
+signoff-scan: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tests/scan/Makefile PNR_WORK=$(PNR_WORK) SCAN_STAGE=6_final SCAN_DIR=$(SIGNOFF_SCAN) scan_shift
+
+signoff-bist: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -f tests/bist_fault/Makefile GATE_NETLIST=$(FINAL_NETLIST) GATE_DIR=$(SIGNOFF_CHECKS)/bist bist_gate
+
+# layout checks
+signoff-spares:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON) scripts/check_spare_cells.py $(FINAL_DEF) --lef $(PNR_LEFS)
+	$(PYTHON) tests/cases/layout/bad_spare_cells.py $(FINAL_DEF) $(SIGNOFF_BAD)/spare_cells.def
+	! $(PYTHON) scripts/check_spare_cells.py $(SIGNOFF_BAD)/spare_cells.def --lef $(PNR_LEFS) > $(SIGNOFF_BAD)/spare_cells.log
+	grep -q 'standard cells lie over' $(SIGNOFF_BAD)/spare_cells.log
+	grep -q 'spare input .* is on net' $(SIGNOFF_BAD)/spare_cells.log
+	grep -q 'spare flop .* is in a scan chain' $(SIGNOFF_BAD)/spare_cells.log
+
+signoff-decap:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON) scripts/check_decap.py $(FINAL_DEF) --lef $(PNR_LEFS)
+	$(PYTHON) tests/cases/layout/bad_decap.py $(FINAL_DEF) $(SIGNOFF_BAD)/decap.def
+	! $(PYTHON) scripts/check_decap.py $(SIGNOFF_BAD)/decap.def --lef $(PNR_LEFS) > $(SIGNOFF_BAD)/decap.log
+	grep -q 'holds no decap cell' $(SIGNOFF_BAD)/decap.log
+
+signoff-density:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON) scripts/check_current_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  > $(SIGNOFF_CHECKS)/current_density.log 2>&1 || (cat $(SIGNOFF_CHECKS)/current_density.log; exit 1)
+	grep -E '^worst share|^current density' $(SIGNOFF_CHECKS)/current_density.log
+	rm -rf $(SIGNOFF_BAD)/ir
+	$(PYTHON) tests/cases/layout/bad_current_density.py $(SIGNOFF_IR) $(SIGNOFF_BAD)/ir
+	! $(PYTHON) scripts/check_current_density.py $(SIGNOFF_BAD)/ir --def $(FINAL_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  > $(SIGNOFF_BAD)/current_density.log 2>&1
+	grep -q '^FAIL .* of its DC limit' $(SIGNOFF_BAD)/current_density.log
+
+signoff-topmetal2:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(call check_topmetal2,$(FINAL_DEF))
+	$(PYTHON) tests/cases/layout/bad_topmetal2.py $(FINAL_DEF) $(SIGNOFF_BAD)/topmetal2.def
+	! $(call check_topmetal2,$(SIGNOFF_BAD)/topmetal2.def) > $(SIGNOFF_BAD)/topmetal2.log
+	grep -q 'apart along' $(SIGNOFF_BAD)/topmetal2.log
+
+signoff-floorplan: $(BLOCKED_DEF)
+	@mkdir -p $(SIGNOFF_BAD)
+	$(call check_floorplan,$(BLOCKED_DEF))
+	$(PYTHON) tests/cases/layout/bad_floorplan.py $(BLOCKED_DEF) $(SIGNOFF_BAD)/floorplan.def
+	! $(call check_floorplan,$(SIGNOFF_BAD)/floorplan.def) > $(SIGNOFF_BAD)/floorplan.log
+	grep -q 'is placed MY' $(SIGNOFF_BAD)/floorplan.log
+	grep -q 'lies in the keep-out' $(SIGNOFF_BAD)/floorplan.log
+	grep -q 'port in_clk is on the EAST side' $(SIGNOFF_BAD)/floorplan.log
+	grep -q 'scan chain from .* breaks' $(SIGNOFF_BAD)/floorplan.log
 
 clean:
 	rm -rf build/*

@@ -18,7 +18,7 @@ bank6_ARGS := +fault=bank6 +fault_address=2047 +fault_bit=63 +expect=040
 buffer0_ARGS := +fault=buffer0 +fault_address=0 +fault_bit=15 +expect=100
 buffer1_ARGS := +fault=buffer1 +fault_address=1023 +fault_bit=0 +expect=200
 
-.PHONY: bist_fault bist_fault_verilator guard_check
+.PHONY: bist_fault bist_fault_verilator bist_gate bist_gate_bad guard_check
 
 bist_fault: $(foreach case,$(FAULT_CASES),$(FAULT_DIR)/sim_$(case).passed) guard_check
 
@@ -47,3 +47,36 @@ guard_check:
 	@mkdir -p $(FAULT_DIR)
 	! $(SIM) --timescale 1ns/1ps $(FAULT_MODELS) tests/bist_fault/guard_check_tb.sv --top guard_check_tb > $(FAULT_DIR)/guard_check.log 2>&1
 	grep -q 'A_BIST_EN change' $(FAULT_DIR)/guard_check.log
+
+# gate level
+# The same testbench runs on a final netlist with the kit's cell models and no
+# timing. Drawn cells without a model (bond pads) get empty ones.
+GATE_NETLIST ?= build/pnr/results/ihp-sg13g2/cuanza/base/6_final.v
+GATE_DIR ?= $(FAULT_DIR)/gate
+GATE_CASES ?= none bank3
+GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(FAULT_MODELS)
+GATE_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_typ_1p20V_25C.lib
+GATE_BENCH := tb/spi_master.sv tb/ddr_source.sv tests/bist_fault/bist_fault_tb.sv
+
+bist_gate: $(foreach case,$(GATE_CASES),$(GATE_DIR)/gate_$(case).passed) bist_gate_bad
+
+$(GATE_DIR)/physical_cells.v: $(GATE_NETLIST) scripts/write_physical_stubs.py scripts/physical_cells.py
+	@mkdir -p $(GATE_DIR)
+	$(PYTHON) scripts/write_physical_stubs.py --netlist $< --models $(GATE_MODELS) --liberty $(GATE_LIBERTY) --out $@
+
+$(GATE_DIR)/gate_%.passed: $(GATE_DIR)/physical_cells.v $(GATE_NETLIST) $(GATE_MODELS) $(GATE_BENCH)
+	rm -f $@
+	tools/four_state_sim.sh bist_fault_tb 1 $(GATE_MODELS) $< $(GATE_NETLIST) $(GATE_BENCH) $($*_ARGS) \
+		> $(GATE_DIR)/gate_$*.log 2>&1 || (tail -20 $(GATE_DIR)/gate_$*.log; exit 1)
+	grep '^BENCH' $(GATE_DIR)/gate_$*.log | tail -1 | grep -qx 'BENCH PASS' || (tail -20 $(GATE_DIR)/gate_$*.log; exit 1)
+	touch $@
+
+# a fault in bank 3 must fail the run that expects every macro to pass
+bist_gate_bad: $(GATE_DIR)/physical_cells.v $(GATE_NETLIST) $(GATE_MODELS) $(GATE_BENCH)
+	tools/four_state_sim.sh bist_fault_tb 1 $(GATE_MODELS) $< $(GATE_NETLIST) $(GATE_BENCH) +fault=bank3 +expect=000 \
+		> $(GATE_DIR)/gate_bad.log 2>&1 || true
+	grep '^BENCH' $(GATE_DIR)/gate_bad.log | tail -1 | grep -q '^BENCH FAIL'
+	grep -q 'BIST_FAIL reads 008, expected 000' $(GATE_DIR)/gate_bad.log

@@ -106,8 +106,12 @@ place_io_terminals */pad
 
 # one pin a port
 # The terminals come from both the pad cell's pin and the bond pad. The
-# router's checker takes one pin a port (DRT-0302), so the bond pad stays.
+# router's checker takes one pin a signal port (DRT-0302), so the bond pad
+# stays. The supply ports keep a pin on every pad, where the supply enters.
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   set largest ""
   set largest_area 0
   foreach bpin [$bterm getBPins] {

@@ -13,13 +13,15 @@ def fail(text):
 #         passes of fill boxes as width, height and space between boxes)
 # Metal2 starts near 18% of the die and needs the densest first pass to pass
 # its 35% minimum. Later passes put smaller boxes between the wires, and slim
-# ones along the routing direction, because the 800 um windows over the table
-# unit's busy routing otherwise stay under 25%.
+# ones along the routing direction, then short ones, because the 800 um
+# windows over the table unit's busy routing otherwise stay under 25%.
 FILL = {
     "Activ": (1, 1.5, "cells", [(3.4, 3.4, 1.6)]),
     "Metal1": (8, 1.0, "cells", [(3.0, 3.0, 1.2), (1.0, 1.0, 0.6)]),
-    "Metal2": (10, 0.42, "wires", [(4.0, 4.0, 0.6), (1.0, 1.0, 0.6), (0.5, 2.0, 0.42)]),
-    "Metal3": (30, 0.42, "wires", [(3.0, 3.0, 1.2), (1.0, 1.0, 0.6), (2.0, 0.5, 0.42)]),
+    "Metal2": (10, 0.42, "wires", [(4.0, 4.0, 0.6), (1.0, 1.0, 0.6), (0.5, 2.0, 0.42), (0.5, 1.0, 0.42),
+                                   (0.5, 0.5, 0.42)]),
+    "Metal3": (30, 0.42, "wires", [(3.0, 3.0, 1.2), (1.0, 1.0, 0.6), (2.0, 0.5, 0.42), (1.0, 0.5, 0.42),
+                                   (0.5, 1.0, 0.42), (0.5, 0.5, 0.42)]),
     "Metal4": (50, 0.42, "wires", [(3.0, 3.0, 1.2), (1.0, 1.0, 0.6), (0.5, 2.0, 0.42)]),
     "Metal5": (67, 0.42, "wires over macros", [(3.0, 3.0, 1.2), (1.0, 1.0, 0.6), (2.0, 0.5, 0.42)]),
     "TopMetal1": (126, 5.0, "wires over macros", [(5.0, 10.0, 3.0)]),
@@ -119,6 +121,14 @@ def fill_boxes(region, target, width, height, space):
     scratch.flatten(True)
     boxes = pya.Region(scratch.shapes(target))
     boxes = boxes.not_interacting(boxes - region).snapped(to_dbu(GRID), to_dbu(GRID))
+    # Boxes of neighbouring pieces can come closer than the space, and two
+    # that touch make one shape wider than the rule allows, so a box that
+    # lies nearer than the space to another one of its pass is dropped.
+    boxes.merged_semantics = False
+    halos = boxes.sized(half - 1)
+    halos.merged_semantics = True
+    lone = halos.merged().interacting(boxes, 1, 1)
+    boxes = boxes.inside(lone)
     top.shapes(target).insert(boxes)
     layout.delete_cell(scratch.cell_index())
     # flattening prunes the box cell already where it was used

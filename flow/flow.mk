@@ -60,7 +60,7 @@ $(PNR_RESULTS)/$(2).removed: $(PNR_WORK)/$(1).stamp
 
 PNR_INPUTS += $(PNR_RESULTS)/$(2).removed
 endef
-$(eval $(call pnr_hook,floorplan,2_1_floorplan,floorplan scan_replace))
+$(eval $(call pnr_hook,floorplan,2_1_floorplan,floorplan scan_replace pad_ring macro_place tapcell pdn))
 $(eval $(call pnr_hook,global_place,3_3_place_gp,global_place scan_stitch place_checks))
 $(eval $(call pnr_hook,detail_place,3_5_place_dp,detail_place spare_cells))
 

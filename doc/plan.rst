@@ -368,8 +368,10 @@ north edge              banks 0 to 2, R0, pins down, from the west edge, ending
 south edge              banks 5 to 7, MX, pins up, from the west edge
 east edge               bank 3 (R0) above bank 4 (MX), facing a channel of about
                         250 um that opens to the table unit and the east pads
-west middle             input capture and FIFO beside the west pads, the line
-                        buffers, the predictor
+west strip              the ``in_clk`` domain (capture registers, FIFO entries
+                        and their clock gates) in a fenced strip 90 um wide
+                        along the west edge, between the two west banks
+west middle             the FIFO's read side, the line buffers, the predictor
 centre                  table unit, selector, model and coder
 east channel            packer, output FIFO and output registers
 north-east corner       400 x 400 um kept free of cells and signal wires
@@ -422,8 +424,27 @@ them out.
 
 The input capture flops sit beside the west pads with a local ``in_clk``
 tree, because the DDR hold margin is 2 ns less the difference between the
-``in_clk`` and data insertion delays. The output registers sit beside the east
-pads, and ``out_clk`` is forwarded from ``clk`` through a cell beside its pad.
+``in_clk`` and data insertion delays. The FIFO entries are clocked later than
+the rising-edge capture registers, behind the inverter, the write clock mux
+and their clock gates, so a delay cell and a buffer go ahead of the capture
+registers' clock and keep the input bus's registers within 0.75 ns of their
+mean arrival. ``out_clk`` is forwarded from the root of the register tree, so
+that it is never later than the output registers' clock.
+
+In test mode the clock muxes pass ``clk`` to the input and SPI domains. Their
+test inputs take a branch of their own from the ``clk`` pad, with one delay
+cell, and not the register tree behind its delay cells. The tester's inputs
+would otherwise have to meet a clock latency of over 4 ns in those domains.
+
+Shift mode times every input against the ``clk`` pin with no hold time
+(``out_ready`` against ``out_clk``, as in functional mode), and ``rst_n`` is
+one of these inputs. Its removal checks are met by seven delay cells after
+its pad, ahead of the whole reset tree, which the functional mode's 10 ns
+bound on ``rst_n`` leaves room for. Hold on the other inputs and on the scan
+links is repaired with the shift constraints after the clock tree, while the
+input bus and the scan inputs keep their functional windows. The scan chains
+start with the core clock's registers, because a scan input that fed an input
+register would be bounded by the 10 ns crossing limit in functional mode.
 
 Buffer depths
 -------------
@@ -457,3 +478,31 @@ Metal1 to Metal5.
 The static drop limit is 2% per rail at 1.25 times the workload's power.
 Static drop is linear in current, so the limit at the workload's power is
 1.6%.
+
+Spare cells
+-----------
+
+Clusters of spare cells (two NAND2, two NOR2, two inverters, a MUX2, two
+flops and their tie cells) are placed after detailed placement, so that every
+standard cell lies within 250 um of a cluster's centre. Every spare input is
+tied low, the flops stay out of the scan chains, and repair may not touch the
+gates and tie cells.
+
+Freeze
+------
+
+The RTL and its file list (``design.json``) are frozen as of commit ab939fa,
+the last to change them. The outline is frozen with them:
+
+==================  =========================================================
+item                frozen value
+==================  =========================================================
+die                 3,680 x 3,680 um
+core                (340, 340) to (3,339.52, 3,337.54) um
+macros              placed as in the floorplan table above
+pad ring            78 pads in the order of the flow's configuration
+monitor corner      400 x 400 um at the north-east corner of the core
+==================  =========================================================
+
+A later change to the RTL is made as an ECO on the routed layout, or it
+starts a new full pass from synthesis and is recorded with its reason.

@@ -20,3 +20,8 @@ first_route stale bank latency,global route,-2.490,,,,,
 first_route,clock tree,0.229,0.000,0.100,,,
 first_route,global route,0.737,0.000,0.100,16,,
 first_route,detailed route extracted,0.782,0.000,0.058,16,0,604573
+shift_mode t1,detailed route signoff,,,-3.608,,0,
+shift_mode t2,detailed route signoff,,,-0.202,,0,
+shift_mode t3,detailed route signoff,,,-2.714,,0,
+shift_mode t4,detailed route signoff,0.592,,0.179,,0,
+shift_mode t5,detailed route signoff,0.716,,0.149,,0,

@@ -31,3 +31,28 @@ with a hash of every change at the pins (``out_valid``, ``out_data``,
 ``spi_miso``, ``scan_out``) over all twelve runs, which was identical to the
 unmutated design's. The formal analysis of the packer survivor timed out, so
 its claim rests on the argument above, not on a proof.
+
+Whole sign-off runs
+-------------------
+
+The two whole sign-off runs of this layout (``runs/signoff_run.rst``) drew
+the same mutants and caught 28 of 30 over all modules and 17 of 20 in
+control logic. Their survivors are the four above and one more in the same
+class as the switched-off BIST compare:
+
+==============================================  ===============================================
+survivor                                        outcome
+==============================================  ===============================================
+``guard`` stuck at 1 in the logic of            not observable at the ports: bank 2's compare
+``compare_pending`` in bank 2                   never arms, and the kit's macro model never
+(``rtl/sram_2048x64.sv``, line 72)              fails, so its flag stays 0 either way
+==============================================  ===============================================
+
+A bench that plants a stuck-at cell in every macro's model through
+hierarchical references was written, but the sign-off command's design check
+refuses a bench that reaches inside the design (``bench/inside``), so it was
+taken out again before its mutant run could build. The BIST fault simulation
+(``tests/bist_fault``), which replaces the macro models, now also plants a
+fault in bank 2 (case ``bank2``, cell 1024 bit 31): both BIST runs read
+``BIST_FAIL`` 004, as expected. That simulation is not part of the mutant
+run, so the survivor stays.

@@ -25,3 +25,5 @@ shift_mode t2,detailed route signoff,,,-0.202,,0,
 shift_mode t3,detailed route signoff,,,-2.714,,0,
 shift_mode t4,detailed route signoff,0.592,,0.179,,0,
 shift_mode t5,detailed route signoff,0.716,,0.149,,0,
+signoff_run first whole run,whole signoff,0.716,0.000,0.149,,4,693197
+signoff_run second whole run,whole signoff,0.716,0.000,0.151,4,0,694267

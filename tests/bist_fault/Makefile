@@ -11,8 +11,9 @@ FAULT_SOURCES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcel
 	tests/bist_fault/bist_fault_tb.sv
 
 # case: plusargs, with the BIST_FAIL values that the two BIST runs must read
-FAULT_CASES := none bank3 bank6 buffer0 buffer1
+FAULT_CASES := none bank2 bank3 bank6 buffer0 buffer1
 none_ARGS := +expect=000
+bank2_ARGS := +fault=bank2 +fault_address=1024 +fault_bit=31 +expect=004
 bank3_ARGS := +fault=bank3 +fault_runs=1 +expect=008 +expect_second=000
 bank6_ARGS := +fault=bank6 +fault_address=2047 +fault_bit=63 +expect=040
 buffer0_ARGS := +fault=buffer0 +fault_address=0 +fault_bit=15 +expect=100

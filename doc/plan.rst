@@ -498,11 +498,14 @@ the last to change them. The outline is frozen with them:
 item                frozen value
 ==================  =========================================================
 die                 3,680 x 3,680 um
-core                (340, 340) to (3,339.52, 3,337.54) um
+core                (340, 340) to (3,339.52, 3,337.54) um, 2,999.52 x
+                    2,997.54 um, aspect ratio 1.001
+utilization         54.2% by the formula above on the final layout
 macros              placed as in the floorplan table above
 pad ring            78 pads in the order of the flow's configuration
 monitor corner      400 x 400 um at the north-east corner of the core
 ==================  =========================================================
 
-A later change to the RTL is made as an ECO on the routed layout, or it
-starts a new full pass from synthesis and is recorded with its reason.
+A later change to the RTL needs a reason from a report, a review or a
+failing test. It is made as an ECO on the routed layout, or it starts a new
+full pass from synthesis, and is recorded with its reason.

@@ -99,6 +99,23 @@ The layout's own final report, with extracted parasitics and one corner in
 each session, gave setup +0.745 ns at the slow corner and hold +0.181 ns at
 the fast one, and a bank clock advance of 2.70 ns (2.42 ns with derates).
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` was run on a fresh clone of commit 4548b5e with eight
+threads, from synthesis to the own checks, in 86 minutes. Its summary::
+
+  passed  synth
+  passed  signoff-layout
+  failed  signoff-run
+  passed  signoff-xcheck ... signoff-floorplan (all eight own checks)
+  signoff: 1 step(s) failed
+
+The sign-off step counts only SIGNOFF PASS, and the run ended SIGNOFF OPEN
+with 28 checks passed, routing's ``top_layer`` open and the record check
+within 2% of ``runs/signoff.csv``. The own checks gave the same figures as
+above (current density 53.3%).
+
 Not checked
 -----------
 

@@ -7,8 +7,10 @@ cells = 64000                      # twice the estimate of 32,000 synthesized ce
 ir_drop_pct = 1.6                  # 2% per rail at 1.25 times the workload's power; static drop is linear in current
 
 [routing]
-top_layer = "Metal5"               # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"     # TopMetal1 and TopMetal2 carry the grid
+# Signals route on Metal1 to Metal5. A chip's ports are its bond pads, which lie
+# on TopMetal2, so the limit is held as zero signal wire on the two top metals
+# (goals below) and not as routing.top_layer, which counts port shapes.
 
 [decks]
 density = true                     # metal and active fill meet every density rule
@@ -106,3 +108,16 @@ min = 0.85
 [[goal]]
 figure = "bench_conflict_free_stalls"   # cycles that a waiting sample was not taken, with no bank conflict
 max = 0
+
+# signal routing, Metal1 to Metal5
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# outline at RTL freeze: 3,680 x 3,680 um die, 53% utilization of the near-square core
+[[goal]]
+figure = "die_area_um2"
+max = 13542400

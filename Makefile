@@ -5,7 +5,7 @@ CONFIG := signoff/cuanza.toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all test-model vectors-check bench early-synth early-place floorplan-check checks-bad ci place signoff clean
+.PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
 .PHONY: signoff-topmetal2 signoff-floorplan
 
@@ -24,6 +24,11 @@ SIGNOFF_CORES ?= 6
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-bench
+
+# latency from a sample's in_clk edge to its residual class, with the
+# monitor bound into the core, over a sweep of the in_clk phase
+latency:
+	$(MAKE) --no-print-directory -f tests/latency/Makefile latency
 
 # layout
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
@@ -44,7 +49,7 @@ checks-bad:
 	$(MAKE) -f flow/flow.mk pnr-check-bad-floorplan pnr-check-bad-place PNR_PLACED=$(PLACED_DEF)
 
 # every step runs, so that one failure does not hide the next
-CI_STEPS = test-model bench synth equiv ci-place equiv-placed early-place checks-bad
+CI_STEPS = test-model bench latency synth equiv ci-place equiv-placed early-place checks-bad
 
 ci:
 	@passed=0; failed=0; \

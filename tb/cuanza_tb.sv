@@ -524,6 +524,7 @@ module cuanza_tb;
     void'($urandom(seed));
     monitor.period_ns = period_ns;
     source.phase_ns = 1.0 + ($urandom % 2400) / 100.0;
+    void'($value$plusargs("in_phase_ns=%f", source.phase_ns));
 
     // random start state: the chip runs unreset for a while
     #(20.0 + $urandom % 300);
@@ -541,6 +542,7 @@ module cuanza_tb;
       "overflow": test_overflow();
       "bist": test_bist();
       "random": test_random();
+      "latency": test_latency();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

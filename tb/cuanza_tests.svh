@@ -713,3 +713,16 @@ task automatic test_random();
   end
   sink.mode = READY_HIGH;
 endtask
+
+// conflict-free keys at the full input rate, ready high
+task automatic test_latency();
+  longint taken;
+  longint busy;
+
+  watchdog_ns = 1.0e6;
+  run_frame(SCENE_KEYS, 255, 3, 0, {0}, 0, "latency");
+  read_count(ADDRESS_SAMPLES_LOW, taken);
+  read_count(ADDRESS_BUSY_LOW, busy);
+  if (busy != taken)
+    error($sformatf("latency: %0d busy cycles for %0d samples", busy, taken));
+endtask

@@ -121,7 +121,7 @@ signoff-xcheck: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tests/xcheck/Makefile XCHECK_DIR=$(SIGNOFF_CHECKS)/xcheck XCHECK_NETLISTS=$(FINAL_NETLIST) xcheck
 
 signoff-scan: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory -f tests/scan/Makefile PNR_WORK=$(PNR_WORK) SCAN_STAGE=6_final SCAN_DIR=$(SIGNOFF_SCAN) scan_shift
+	$(MAKE) --no-print-directory -f tests/scan/Makefile PNR_WORK=$(PNR_WORK) SCAN_STAGE=6_final SCAN_DIR=$(SIGNOFF_SCAN) scan_shift scan_share
 
 signoff-bist: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory -f tests/bist_fault/Makefile GATE_NETLIST=$(FINAL_NETLIST) GATE_DIR=$(SIGNOFF_CHECKS)/bist bist_gate

@@ -30,13 +30,13 @@ def run(command, log, env=None):
 
 
 def chain_lengths(table):
-    lengths = {}
+    lengths, lockups = {}, {}
     with open(table) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            if row["domain"] != "lockup":
-                chain = int(row["chain"])
-                lengths[chain] = lengths.get(chain, 0) + 1
-    return [lengths[chain] for chain in sorted(lengths)]
+            chain = int(row["chain"])
+            count = lockups if row["domain"] == "lockup" else lengths
+            count[chain] = count.get(chain, 0) + 1
+    return [lengths[chain] for chain in sorted(lengths)], [lockups.get(chain, 0) for chain in sorted(lengths)]
 
 
 def flops_outside(netlist, table):
@@ -98,7 +98,7 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    lengths = chain_lengths(args.chains)
+    lengths, lockups = chain_lengths(args.chains)
     flop_count, outside = flops_outside(args.netlist, args.chains)
     print(f"{flop_count} flops in the netlist, {sum(lengths)} in chains of {', '.join(map(str, lengths))}")
     if outside:
@@ -131,6 +131,13 @@ def main():
     log = (work / "run.log").read_text()
     print("".join(line + "\n" for line in log.splitlines() if line.startswith(("chain", "SCAN"))), end="")
     verdicts = [line for line in log.splitlines() if line.startswith("SCAN ")]
+
+    # summary
+    shifts = dict(re.findall(r"^chain (\d+): .* first bit out after (-?\d+) shifts", log, re.M))
+    for chain, length in enumerate(lengths):
+        measured = shifts.get(str(chain), "no")
+        print(f"chain {chain} length: {length} flops and {lockups[chain]} lockup latches, "
+              f"{measured} shifts to the first bit out")
     if code != 0 or not verdicts or verdicts[-1] != "SCAN PASS":
         sys.exit(f"scan shift failed, see {work / 'run.log'}")
 

@@ -10,14 +10,18 @@ FAULT_SOURCES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcel
 	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(FAULT_MODELS) $(RTL_FILES) tb/spi_master.sv tb/ddr_source.sv \
 	tests/bist_fault/bist_fault_tb.sv
 
+comma := ,
+EVERY_MACRO := bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,buffer0,buffer1
+
 # case: plusargs, with the BIST_FAIL values that the two BIST runs must read
-FAULT_CASES := none bank2 bank3 bank6 buffer0 buffer1
+FAULT_CASES := none bank2 bank3 bank6 buffer0 buffer1 all
 none_ARGS := +expect=000
 bank2_ARGS := +fault=bank2 +fault_address=1024 +fault_bit=31 +expect=004
 bank3_ARGS := +fault=bank3 +fault_runs=1 +expect=008 +expect_second=000
 bank6_ARGS := +fault=bank6 +fault_address=2047 +fault_bit=63 +expect=040
 buffer0_ARGS := +fault=buffer0 +fault_address=0 +fault_bit=15 +expect=100
 buffer1_ARGS := +fault=buffer1 +fault_address=1023 +fault_bit=0 +expect=200
+all_ARGS := +fault=$(EVERY_MACRO) +fault_runs=1 +expect=3FF +expect_second=000
 
 .PHONY: bist_fault bist_fault_verilator bist_gate bist_gate_bad guard_check
 
@@ -54,7 +58,7 @@ guard_check:
 # timing. Drawn cells without a model (bond pads) get empty ones.
 GATE_NETLIST ?= build/pnr/results/ihp-sg13g2/cuanza/base/6_final.v
 GATE_DIR ?= $(FAULT_DIR)/gate
-GATE_CASES ?= none bank3
+GATE_CASES ?= none all
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_io/verilog/sg13g2_io.v $(FAULT_MODELS)
 GATE_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -75,9 +79,15 @@ $(GATE_DIR)/gate_%.passed: $(GATE_DIR)/physical_cells.v $(GATE_NETLIST) $(GATE_M
 	grep '^BENCH' $(GATE_DIR)/gate_$*.log | tail -1 | grep -qx 'BENCH PASS' || (tail -20 $(GATE_DIR)/gate_$*.log; exit 1)
 	touch $@
 
-# a fault in bank 3 must fail the run that expects every macro to pass
+# A fault in every macro must fail the run that expects every macro to pass,
+# and a run that expects all ten flags must fail when one macro has no fault.
 bist_gate_bad: $(GATE_DIR)/physical_cells.v $(GATE_NETLIST) $(GATE_MODELS) $(GATE_BENCH)
-	tools/four_state_sim.sh bist_fault_tb 1 $(GATE_MODELS) $< $(GATE_NETLIST) $(GATE_BENCH) +fault=bank3 +expect=000 \
+	tools/four_state_sim.sh bist_fault_tb 1 $(GATE_MODELS) $< $(GATE_NETLIST) $(GATE_BENCH) +fault=$(EVERY_MACRO) +expect=000 \
 		> $(GATE_DIR)/gate_bad.log 2>&1 || true
 	grep '^BENCH' $(GATE_DIR)/gate_bad.log | tail -1 | grep -q '^BENCH FAIL'
-	grep -q 'BIST_FAIL reads 008, expected 000' $(GATE_DIR)/gate_bad.log
+	grep -q 'BIST_FAIL reads 3ff, expected 000' $(GATE_DIR)/gate_bad.log
+	tools/four_state_sim.sh bist_fault_tb 1 $(GATE_MODELS) $< $(GATE_NETLIST) $(GATE_BENCH) \
+		+fault=$(subst $(comma)buffer1,,$(EVERY_MACRO)) +fault_runs=1 +expect=3FF +expect_second=000 \
+		> $(GATE_DIR)/gate_bad_missing.log 2>&1 || true
+	grep '^BENCH' $(GATE_DIR)/gate_bad_missing.log | tail -1 | grep -q '^BENCH FAIL'
+	grep -q 'BIST_FAIL reads 1ff, expected 3ff' $(GATE_DIR)/gate_bad_missing.log

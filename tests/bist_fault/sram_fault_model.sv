@@ -24,7 +24,7 @@ module sram_fault_model #(
   logic [WIDTH-1:0] memory [0:(1 << DEPTH_BITS) - 1];
   logic [WIDTH-1:0] read_data;
 
-  // planted fault: one cell stuck at a value, in the macro named by +fault=bankN or +fault=bufferN
+  // planted fault: one cell stuck at a value, in each macro of +fault=bankN,bufferN,...
   bit planted;
   int fault_runs = 1000;
   int bist_runs = 0;
@@ -44,10 +44,29 @@ module sram_fault_model #(
     return 1'b0;
   endfunction
 
+  // bank3 names the instance u_bank[3]
+  function automatic bit names_this(string macro);
+    int split;
+    split = macro.len();
+    while (split > 0 && macro[split - 1] >= "0" && macro[split - 1] <= "9")
+      split--;
+    if (split == 0 || split == macro.len())
+      return 1'b0;
+    return path_has($sformatf("%m"), {".u_", macro.substr(0, split - 1), "[", macro.substr(split, macro.len() - 1), "]."});
+  endfunction
+
   initial begin
     string text;
-    if ($value$plusargs("fault=%s", text))
-      planted = path_has($sformatf("%m"), {".u_", text.substr(0, text.len() - 2), "[", text.substr(text.len() - 1, text.len() - 1), "]."});
+    int start;
+    if ($value$plusargs("fault=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          if (i > start && names_this(text.substr(start, i - 1)))
+            planted = 1'b1;
+          start = i + 1;
+        end
+    end
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_runs=%d", fault_runs));
     void'($value$plusargs("fault_bit=%d", fault_bit));

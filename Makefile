@@ -7,7 +7,7 @@ include flow/flow.mk
 
 .PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
-.PHONY: signoff-topmetal2 signoff-floorplan
+.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing
 
 all: place
 
@@ -79,7 +79,7 @@ BLOCKED_DEF = $(SIGNOFF_CHECKS)/6_final_blocked.def
 
 SIGNOFF_BUILD = synth signoff-layout
 SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
-  signoff-density signoff-topmetal2 signoff-floorplan
+  signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing
 
 # every check runs, but nothing is judged once the build fails
 signoff:
@@ -170,6 +170,12 @@ signoff-floorplan: $(BLOCKED_DEF)
 	grep -q 'lies in the keep-out' $(SIGNOFF_BAD)/floorplan.log
 	grep -q 'port in_clk is on the EAST side' $(SIGNOFF_BAD)/floorplan.log
 	grep -q 'scan chain from .* breaks' $(SIGNOFF_BAD)/floorplan.log
+
+# timing and wire capacitance with the GDS's fill as grounded metal, against
+# the same extraction without it
+signoff-fill-timing:
+	$(MAKE) --no-print-directory -f flow/fill_timing.mk fill-timing fill-timing-bad \
+	  FILL_TIMING_LAYOUT=$(PNR_RESULTS) FILL_TIMING_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/fill_timing
 
 clean:
 	rm -rf build/*

@@ -7,7 +7,7 @@ include flow/flow.mk
 
 .PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
-.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing
+.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing views views-pin-list
 
 all: place
 
@@ -179,3 +179,6 @@ signoff-fill-timing:
 
 clean:
 	rm -rf build/*
+
+# hand-off views
+include views.mk

@@ -1,0 +1,439 @@
+Cuanza-HLC integration notes
+============================
+
+Cuanza-HLC is delivered as one flat chip, ``cuanza_chip``, in IHP SG13G2: a
+die of 3,680 x 3,680 um with its seal ring, a ring of 78 pads on 70 x 70 um
+bond pads, and a core of 2,999.52 x 2,997.54 um at (340, 340) um that holds
+30,176 synthesized cells and ten SRAM macros. The core clock runs at 85 MHz. The
+function, the ports and the registers are defined in the Cuanza-HLC
+specification and the Cuanza-HLC interface description. These notes give what
+is needed to place, supply, clock and test the chip.
+
+The design is not signed off. The whole sign-off run of commit 4548b5e ends
+SIGNOFF OPEN with one open item, listed under Not checked below.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``, and fails unless the layout's GDS and DEF are the files that
+the last sign-off run read. Nothing there is committed except the pin list
+(section Pins). The target depends on the layout's files, so it rebuilds
+whatever a new layout or a new sign-off run changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``cuanza_chip.gds``
+     - the final GDS with pad ring, bond pads, seal ring and fill, copied from
+       the layout. The manifest holds its SHA-256, and the target fails unless
+       it equals the one that the sign-off run read.
+   * - ``cuanza_chip.lef``
+     - abstract of the die: the 64 ports as bond pad pins on TopMetal2 (the
+       supplies with one pin on each of their pads) and the obstructions of
+       every layer in use
+   * - ``netlist/cuanza_chip.v``
+     - logic netlist, without supply pins and without cells that have no
+       logic function: fill, decap, antenna diodes, pad fillers, corners and
+       bond pads. Spare cells, tie cells and every pad cell stay in.
+   * - ``netlist/cuanza_chip_physical.v``
+     - every placed instance, with supply pins, for LVS and power analysis
+   * - ``lib/cuanza_chip_CORNER.lib``
+     - timing model of the chip in functional mode at slow_1p08V_125C,
+       typ_1p20V_25C and fast_1p32V_m40C, each written in a session that
+       loads only that corner
+   * - ``spef/cuanza_chip_CORNER.spef``
+     - parasitics of every routed signal net at the same three corners
+   * - ``sdc/cuanza_MODE.sdc``
+     - the constraints of the modes func, shift and bist, as committed
+   * - ``pin_list.csv``, ``pin_list.rst``
+     - the pad list (section Pins)
+   * - ``power_grid/results.txt``
+     - static IR drop and current density at 1.25 times the workload's power,
+       per rail and layer, worst first, and in ``current_density.log`` the
+       output of the project's own check
+   * - ``monitor_corner.txt``
+     - what lies in the monitor corner (section Monitor corner)
+   * - ``tests/scan_chains.tsv``
+     - the order of every scan chain, flop by flop
+   * - ``tests/scan_shift.log``, ``tests/bist_gate.log``
+     - the scan shift and BIST simulations of the final netlist, each with its
+       run on a bad input
+   * - ``manifest.txt``
+     - the commit, the sign-off run and its verdict, and the SHA-256 of every
+       file above (``sha256sum -c manifest.txt`` in the folder)
+
+The timing models are written from the functional constraints without the
+board's driver and load, because the driver would count into every arc and
+the load is an index of the model's tables. They keep the constraints' 5%
+derates, so an integration that adds its own derates counts them twice. Path
+exceptions with ``-to`` or ``-through`` (the clock-domain crossings) are left
+out of the models. The parasitics come from the layout tool's extraction with
+the PDK's OpenRCX rules and the cut resistances of the technology LEF. The
+rules hold one model, so the slow and fast files scale its capacitance by
+1.12 and 0.88, as the sign-off run does for its own corners. The 60 port nets
+join each pad to its bond pad by abutment and hold no wire, so they are left
+out, as in the sign-off run, and keep the pad pins' own loads. The
+extraction's total wire capacitance is 457.7 pF at the typical corner, 4.2%
+above the 439.1 pF of the sign-off run's own extraction.
+
+The constraints use only standard SDC commands. ``cuanza_bist.sdc`` sources
+``cuanza_func.sdc`` from its own folder, so the two files must stay together.
+The functional constraints state the bank clock advance as ideal latency
+until ``::clock_tree_built`` is set, so a timing run on the routed netlist sets
+it to 1 before reading them and propagates every clock.
+
+Pins
+----
+
+The pad list is generated from the final DEF by ``scripts/pin_list.py`` and
+committed as the Cuanza-HLC pin list (``doc/pin_list.rst``). It gives every
+pad with its side, its order along the side, the centre of its bond pad, its
+pad cell, its direction and its function. ``make views`` fails when the
+committed list differs from the one it builds.
+
+======  =============  =============  =========================================
+side    signal pads    supply pads    signals
+======  =============  =============  =========================================
+west    19             4              ``in_clk``, ``in_valid``, ``in_first``,
+                                      ``in_data[15:0]``
+east    27             4              ``out_clk``, ``out_valid``,
+                                      ``out_ready``, ``out_data[23:0]``
+south   14             4              ``clk``, ``rst_n``, SPI, ``test_mode``,
+                                      ``scan_en``, ``scan_in[2:0]``,
+                                      ``scan_out[2:0]``
+north   0              6              none
+======  =============  =============  =========================================
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. Every port
+is a pad, and every pad reaches its bond pad by abutment. The
+bond pads are the only place where the chip is contacted.
+
+Supplies
+--------
+
+=========  ========  =====  ===========================================
+supply     nominal   pads   pads (side and order in the pin list)
+=========  ========  =====  ===========================================
+``VDD``    1.2 V     5      west 12, south 7, east 18, north 1, north 5
+``VSS``    0 V       5      west 10, south 9, east 16, north 2, north 6
+``IOVDD``  3.3 V     4      west 23, south 1, east 31, north 3
+``IOVSS``  0 V       4      west 1, south 18, east 1, north 4
+=========  ========  =====  ===========================================
+
+The timing corners span ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to
+3.6 V, at 125 C and -40 C. ``VDD`` and ``VSS`` feed the core ring and the
+power grid (TopMetal1 straps north to south, TopMetal2 straps east to west,
+Metal5 stripes over the macros and Metal1 rails in the rows). The grid takes
+current only from the ten core supply pads, so every one of them must be
+bonded. ``IOVDD`` and ``IOVSS`` supply only the pad ring.
+
+Power-up and resets
+-------------------
+
+Every flop is reset asynchronously, so no clock needs to run while a reset is
+asserted. The chip is started as follows:
+
+1. Hold ``rst_n`` low, ``test_mode`` and ``scan_en`` low and ``spi_cs_n``
+   high while ``VDD`` and ``IOVDD`` ramp.
+2. Start ``clk``. Keep ``rst_n`` low for at least 100 ns after both supplies
+   are stable.
+3. Release ``rst_n`` with ``clk`` running. The ``clk`` domain is out of reset
+   within 3 ``clk`` cycles.
+4. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises, and give
+   at least 4 rising ``in_clk`` edges with ``in_valid`` low before the first
+   sample.
+5. Configure the frame over SPI and write ``START``.
+
+============================  ===============================  ======================
+reset                         clears                           minimum length
+============================  ===============================  ======================
+``rst_n`` low                 every flop of the ``clk``,       100 ns
+                              ``in_clk`` and ``spi_sclk``
+                              domains, the configuration too
+``SOFT_RESET`` (``CONTROL``   the pipeline, the FIFOs, the     one ``clk`` cycle,
+bit 1)                        frame state, the sticky flags    made by the chip
+                              and the counts
+``spi_cs_n`` high             the SPI shift register and the   100 ns
+                              read data
+============================  ===============================  ======================
+
+The rules behind these lengths, what each reset keeps and the outcome of a
+reset in mid-traffic are given in the Cuanza-HLC interface description,
+section Resets, and the Cuanza-HLC specification, section Resets.
+
+Clocks and timing at the pins
+-----------------------------
+
+Every budget below holds at the chip's pins, for the board load of the
+section Board load.
+
+============  ======================  ========================================
+clock         period                  source
+============  ======================  ========================================
+``clk``       11.764 ns (85 MHz),     ``clk`` pad
+              50 ns in scan shift
+``in_clk``    25 ns or longer, 50%    the readout FPGA, both edges used
+              duty cycle
+``spi_sclk``  100 ns or longer        the SPI master, running only during
+                                      a transfer
+``out_clk``   that of ``clk``         ``clk`` forwarded to the ``out_clk`` pad
+============  ======================  ========================================
+
+``in_clk`` and ``spi_sclk`` are asynchronous to ``clk``. With ``test_mode``
+high, ``clk`` clocks every domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - signals
+     - clock
+     - timing at the pins
+   * - ``in_data[15:0]``, ``in_valid``, ``in_first``
+     - ``in_clk``, both edges
+     - change 2.0 to 5.0 ns after each edge and are captured at the next edge
+   * - ``out_data[23:0]``, ``out_valid``
+     - ``out_clk``, rising
+     - valid at least 4.7 ns before the next rising edge of ``out_clk`` and
+       held until the edge (output delay 4.7 ns, hold 0 ns)
+   * - ``out_ready``
+     - ``out_clk``, rising
+     - may change 0 to 4.7 ns after a rising edge of ``out_clk``
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk``, rising
+     - change 0 to 45 ns after a rising edge
+   * - ``spi_miso``
+     - ``spi_sclk``, rising
+     - valid at most 55 ns after a rising edge
+   * - ``scan_in[2:0]``
+     - ``clk``, rising
+     - change 0 to 40% of the period after a rising edge
+   * - ``scan_out[2:0]``
+     - ``clk``, rising
+     - valid at least 40% of the period before the next rising edge, and held
+       until the edge
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held for the whole of a mode: both low in func and bist, both high in
+       shift
+   * - ``rst_n``
+     - none
+     - asserted asynchronously, and in scan shift timed like the tester's
+       other inputs
+
+``out_clk`` is ``clk`` passed through a clock-as-data cell beside its pad
+and leaves through the same pad cell as the data, from the root of the
+register tree, so it is never later than the output registers' clock. A word
+moves at a rising edge of ``out_clk`` where ``out_valid`` and ``out_ready``
+are both high. ``out_ready`` selects a hold mux in front of each output
+register, and this path from the ``out_ready`` pin is the chip's worst setup
+path. The SPI rules on transfer length, the first edge after ``spi_cs_n``
+falls and the gap between transfers are given in the Cuanza-HLC interface
+description, section SPI.
+
+The whole sign-off run of commit 4548b5e measured these slacks at the pins,
+with 5% derates:
+
+=====================================  =============  ===========
+check                                  corner         slack (ns)
+=====================================  =============  ===========
+``out_ready`` to the output registers  slow           +0.716
+``out_valid`` output delay             slow           +2.140
+``out_data`` output hold               slow           +1.533
+``out_data`` output hold               fast           +0.276
+=====================================  =============  ===========
+
+Board load
+----------
+
+The constraints of every mode time the pins against this board:
+
+==============  ===============================================================
+pins            assumed
+==============  ===============================================================
+every output    a load of 10 pF (``set_load 10.0``)
+every input     driven by a cell of ``sg13g2_buf_4`` strength
+                (``set_driving_cell``)
+==============  ===============================================================
+
+``sg13g2_IOPadOut30mA`` drives 10 pF in 4.1 ns at the slow corner. At that
+load the layout's final timing report gives an output transition of 2.55 ns
+at the slow corner, over the 1.2 ns limit of the pad's own Liberty. The
+sign-off run holds the board-facing pad pins to the range of their delay
+tables instead of that limit. A load above 10 pF, or a driver weaker than
+``sg13g2_buf_4``, lies outside the timing that was checked.
+
+Monitor corner
+--------------
+
+The north-east corner of the core is kept for the radiation and process
+monitor. Its box is the placement blockage of the final DEF:
+
+===================  ===================================
+item                 value
+===================  ===================================
+lower left corner    (2,939.84, 2,937.74) um
+upper right corner   (3,339.84, 3,337.74) um
+size                 400 x 400 um
+===================  ===================================
+
+The box holds no cell and no signal wire, and no Activ fill. The power grid
+crosses it: ``VDD`` and ``VSS`` straps on TopMetal1 and TopMetal2, joined by
+TopVia2. Metal fill (datatype 22) covers it on Metal1 to Metal5, TopMetal1
+and TopMetal2, because the density windows around the corner fail without
+it. ``build/views/monitor_corner.txt`` lists these shapes by layer.
+
+When the monitor is placed, every fill shape of datatype 22 inside the box is
+removed on the layers that the monitor uses, and the density rules are then
+checked again on the merged GDS. Metal1 to Metal5 are free for the monitor's
+own wiring, and the TopMetal1 and TopMetal2 straps stay in place.
+
+Scan test
+---------
+
+Three scan chains cover every flop but the spare cells' flops. Shift runs at
+20 MHz with these straps:
+
+==============  ========  ============================================
+pin             value     effect
+==============  ========  ============================================
+``test_mode``   1         ``clk`` clocks the ``in_clk`` and ``spi_sclk``
+                          domains, the clock gates are open and
+                          ``rst_n`` drives every reset directly
+``scan_en``     1         shift (0 for capture)
+``rst_n``       1         no reset during shift
+``clk``         50 ns     shift clock
+==============  ========  ============================================
+
+=====  ==============  ===============  ======  ============================================
+chain  input           output           flops   clock domains
+=====  ==============  ===============  ======  ============================================
+0      ``scan_in[0]``  ``scan_out[0]``  1,614   ``clk``
+1      ``scan_in[1]``  ``scan_out[1]``  1,613   ``clk``
+2      ``scan_in[2]``  ``scan_out[2]``  1,614   ``clk`` (897), inverted ``in_clk`` (597),
+                                                ``spi_sclk`` (100), ``in_clk`` (20), with 3
+                                                lockup latches between them
+=====  ==============  ===============  ======  ============================================
+
+The first bit shifted in appears at ``scan_out`` after as many shifts as the
+chain has flops. ``scan_out`` is the last flop's output gated by ``scan_en``,
+so it reads 0 outside shift. ``build/views/tests/scan_chains.tsv`` gives the
+order of every chain. In the sign-off run of commit 4548b5e the shift
+simulation of the final netlist compared 2,126 bits on each chain with no
+error, and reported a failure on the same netlist with one link of chain 1
+cut.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all ten macros at once at the core clock, in the
+functional mode with ``test_mode`` and ``scan_en`` low. It is started and read
+over SPI, where each transfer is 24 bits: a write flag, the 7-bit address and
+16 data bits.
+
+====  =============================  ===========  ===============================================
+step  transfer                       word         result
+====  =============================  ===========  ===============================================
+1     write ``CONTROL`` (0x01),      0x810004     accepted when no frame is active, the write
+      ``BIST_START`` (bit 2)                      buffer is empty and no BIST runs
+2     wait                                        20,480 access cycles and a few guard cycles,
+                                                  about 241 us at 85 MHz
+3     read ``STATUS`` (0x08)         0x080000     bit 3 ``BIST_BUSY`` low and bit 4
+                                                  ``BIST_DONE`` high when the run has ended,
+                                                  bit 9 ``BIST_REFUSED`` high if the start was
+                                                  refused
+4     read ``BIST_FAIL`` (0x0C)      0x0C0000     0x000 when every macro passed. Bits 0 to 7
+                                                  flag banks 0 to 7, bits 8 and 9 the line
+                                                  buffers.
+5     write ``CONTROL``,             0x810008     clears ``BIST_DONE`` and the other sticky
+      ``CLEAR_STATUS`` (bit 3)                    flags
+====  =============================  ===========  ===============================================
+
+``BIST_FAIL`` is cleared when a ``BIST_START`` is accepted and by ``rst_n``.
+A read returns the status as it stood 1 to 3 ``clk`` cycles after
+``spi_cs_n`` fell. ``STATUS`` bit 5 (``BIST_FAIL_ANY``) is the OR of the ten
+flags.
+
+In the sign-off run of commit 4548b5e the gate-level simulation of the final
+netlist ran the BIST after traffic and a second time:
+
+==================================  ================  ====================
+case                                ``BIST_FAIL``     verdict
+==================================  ================  ====================
+no fault                            000, then 000     pass
+bank 3 stuck at 1 in the first run  008, then 000     pass
+bank 3 fault, every macro expected  008, against 000  fails, as it must
+to pass
+==================================  ================  ====================
+
+Power and the power grid
+------------------------
+
+The whole sign-off run of commit 4548b5e gives these figures for the
+workload (the noise scene of 32 bands by 1,024 columns at the full input
+rate), at the typical corner, with the activity of the workload simulation:
+
+==================  ===========
+part                power (mW)
+==================  ===========
+total               132.5
+pads                91.9
+macros              13.0
+clock network       4.7
+leakage             0.26
+==================  ===========
+
+The static IR analysis of the same run feeds ``VDD`` and ``VSS`` at their
+five pads each and leaves out the pads' own current. Drop is linear in
+current, so the figures at 1.25 times the workload's power are the measured
+ones scaled:
+
+======  =======================  ========================  ======
+rail    drop at the workload     drop at 1.25 times        limit
+======  =======================  ========================  ======
+VDD     3.42 mV, 0.285%          4.28 mV, 0.357%           2%
+VSS     2.50 mV, 0.209%          3.13 mV, 0.261%           2%
+======  =======================  ========================  ======
+
+The current density at 1.25 times the workload's current is at most 53.3% of
+the LEF's DC limit (Metal1 on ``VDD``, at a cell's supply pin), against 70%.
+``build/views/power_grid/results.txt`` gives every rail and layer, worst
+first.
+
+Not checked
+-----------
+
+- The routing check of the sign-off run stays open on its top-layer item: the
+  60 signal ports have their pins on the bond pads (TopMetal2), which the
+  locked limit counts as signal routing above Metal5. No signal wire lies
+  above Metal5.
+- The PDK's extra DRC rules were not run, for a design of this size, nor the
+  strict antenna deck. DRC and LVS do not look inside the PDK's macros and
+  pad cells.
+- Timing with the metal fill was not run, because the fill is drawn only in
+  the GDS. The fill's 0.5 um boxes would break M2Fil.a1 and M3Fil.a1 (1.0 um)
+  of the PDK's maximal deck, which the sign-off deck does not run.
+- Antenna rules were not checked on the inputs of ``bondpad_70x70`` and
+  ``sg13g2_IOPadOut30mA``, whose LEF has no gate area.
+- The IR analysis leaves out the pads' own current, and ``IOVDD`` and
+  ``IOVSS`` were not analysed. The power figures leave out glitch power,
+  because the activity comes from a simulation without cell delays.
+- The RTL check proves all but 228 of 17,033 compare points, which rest on
+  20,000 random cycles. Mutants that the ports cannot show are left, and the
+  testbench cannot observe sample latency or the guard around ``A_BIST_EN``
+  at the ports.
+- Global routing ends with 4 gcell edges one track over capacity, although
+  detailed routing is clean.
+- The shift-mode repair inserts 5,460 delay cells at its 0.3 ns margin, and
+  a lower margin was not tried.
+- The timing models cover the functional mode only. The bist mode has the
+  same constraints, and no model of the shift mode was written. The
+  parasitics come from the layout tool's extraction, not from the sign-off
+  run's.
+- No mode times scan capture (``test_mode`` high, ``scan_en`` low), because
+  the shift mode holds ``scan_en`` high.
+- No order between the ``VDD`` and ``IOVDD`` ramps was analysed.

@@ -344,6 +344,15 @@ bypassed so that ``rst_n`` controls every reset. Three scan chains of about
 equal length cover every flop but the spare cells. The ``scan_out`` ports are
 tied low in the RTL and stitched after placement.
 
+The chains are cut after global placement from one sequence of the clock
+domains, largest first, with a lockup latch wherever a chain passes from one
+domain to the next. Once the clock tree is built, each domain's run of a chain
+is ordered again by the tree: the flops of one leaf buffer follow each other,
+and the leaves follow the branches. A scan link then shares its clock path down
+to the leaf buffer, so its hold slack is the flop's own clock-to-output time
+less a few picoseconds of skew, and it needs no delay cell. Links between
+leaves remain at each change of leaf, about one in seven.
+
 Floorplan
 ---------
 
@@ -471,7 +480,10 @@ The grid is a core ring on TopMetal1 and TopMetal2, TopMetal1 straps running
 north to south (6 um wide at a 50 um pitch) and TopMetal2 straps running east
 to west (8 um wide at a 100 um pitch), fed only from the ten core supply pads.
 Metal1 rails serve the rows, and Metal5 stripes cross the macros' Metal4
-supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 lines wider than 5 um keep
+supply pins (VDD!, VDDARRAY!, VSS!). Each TopMetal1 strap meets every rail
+through a via stack of two columns of cuts, aligned to the routing tracks,
+because stacks as wide as the strap close the vertical tracks of Metal2 and
+Metal4 under it every 25 um. TopMetal2 lines wider than 5 um keep
 5 um from a neighbour that runs beside them for over 50 um. Signals use
 Metal1 to Metal5.
 

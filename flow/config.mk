@@ -130,7 +130,7 @@ endif
 # shift-mode hold
 # Hold and reset removal in shift mode are repaired after the tree with the
 # shift constraints, the reset by delay cells after its pad.
-export SHIFT_HOLD_MARGIN = 0.3
+export SHIFT_HOLD_MARGIN = 0.1
 export RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
 # 50 ns scan period less the 12.5 ns half period, plus the 5 ns functional
 # budget and 1.5 ns for the test clock's longer path to the input registers

@@ -40,6 +40,18 @@ if { $corner == "slow" } {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   puts $handle [clock_summary $arrivals]
+
+  # bank read paths
+  set candidates [get_pins u_core.u_table.candidate*/D]
+  foreach macro [get_cells u_core.u_table.u_bank*.u_sram.u_macro] {
+    set paths [find_timing_paths -path_delay max -from [get_pins [get_full_name $macro]/A_DOUT*] -to $candidates]
+    if { [llength $paths] == 0 } {
+      error "no path from [get_full_name $macro] to the candidate registers"
+    }
+    set path [lindex $paths 0]
+    puts $handle [format "bank read %-40s slack %7.3f ns to %s" [get_full_name $macro] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
 }
 
 # clock pin slew

@@ -156,7 +156,7 @@ pnr-cts: $(PNR_INPUTS) $(PNR_LATE_INPUTS)
 PNR_SHIFT_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_shift.sdc
 
 $(PNR_WORK)/shift_hold.stamp: FORCE
-	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_FLOW_DIR)/shift_hold.tcl $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_FLOW_DIR)/shift_hold.tcl $(PNR_FLOW_DIR)/scan_reorder.tcl $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
 
 $(PNR_RESULTS)/4_2_shift_hold.odb: $(PNR_RESULTS)/4_1_cts.odb $(PNR_WORK)/shift_hold.stamp
 	SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/shift_hold.tcl \
@@ -168,7 +168,40 @@ pnr-grt: pnr-cts
 	$(PNR_LATE_MAKE) grt
 
 pnr-route: pnr-grt
+	$(PNR_LATE_MAKE) $(PNR_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory -f $(PNR_FLOW_DIR)/flow.mk $(PNR_RESULTS)/5_2_eco.done
 	$(PNR_LATE_MAKE) route
+
+# Routed ECO: each mode is timed on the extracted wires of the routed layout at
+# the fast corner, where hold binds, and a hold miss is repaired there and
+# routed again. Setup is judged after it, at sign-off.
+# The result takes the place of the routed database only where a session
+# changed it.
+PNR_ECO_MODES ?= shift func
+PNR_ECO_CORNERS ?= fast
+PNR_ECO_SCRIPT = $(PNR_REPO_DIR)/tools/routed_eco.tcl
+PNR_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/cuanza/base
+
+$(PNR_WORK)/routed_eco.stamp: FORCE
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_REPO_DIR)/constraints/cuanza_func.sdc \
+	  $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
+
+$(PNR_RESULTS)/5_2_eco.done: $(PNR_RESULTS)/5_2_route.odb $(PNR_WORK)/routed_eco.stamp
+	rm -f $@ $(PNR_RESULTS)/5_2_eco_*.odb
+	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_eco_in.odb
+	set -e; for mode in $(PNR_ECO_MODES); do for corner in $(PNR_ECO_CORNERS); do \
+	  ECO_INPUT=$(PNR_RESULTS)/5_2_eco_in.odb ECO_OUTPUT=$(PNR_RESULTS)/5_2_eco_out.odb \
+	  ECO_SDC=$(PNR_REPO_DIR)/constraints/cuanza_$$mode.sdc ECO_MODE="$$mode, $$corner corner" \
+	  ECO_REPORT=$(PNR_REPORTS)/5_2_eco_$${mode}_$$corner.rpt ECO_SPEF=$(PNR_RESULTS)/5_2_eco_$$corner.spef \
+	  ECO_CAP_SCALE=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac) \
+	  ECO_HOLD_TARGET=0 ECO_HOLD_MARGIN=0.05 \
+	    $(PNR_LATE_MAKE) run CORNERS=$$corner RUN_SCRIPT=$(PNR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner; \
+	  if [ -f $(PNR_RESULTS)/5_2_eco_out.odb ]; then mv $(PNR_RESULTS)/5_2_eco_out.odb $(PNR_RESULTS)/5_2_eco_in.odb; \
+	    touch $(PNR_RESULTS)/5_2_eco_changed; fi; \
+	done; done
+	if [ -f $(PNR_RESULTS)/5_2_eco_changed ]; then cp $(PNR_RESULTS)/5_2_eco_in.odb $(PNR_RESULTS)/5_2_route.odb; fi
+	rm -f $(PNR_RESULTS)/5_2_eco_in.odb $(PNR_RESULTS)/5_2_eco_changed
+	touch $@
 
 pnr-final: pnr-route
 	$(PNR_LATE_MAKE) $(PNR_RESULTS)/6_final.def

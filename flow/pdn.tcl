@@ -18,7 +18,11 @@ add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 6.0 -spacings
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 50.0 -offset 12.5 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Each strap meets every row rail with a via stack down to Metal1. Stacks as
+# wide as the 6 um strap closed the vertical tracks of Metal2 and Metal4 under
+# it, every 25 um, and global routing ran over there in the table unit. Two
+# columns of cuts carry the rail current many times over and leave most tracks.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # macro grid

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # shift mode on the built tree
 # The functional repair saw scan enable and test mode held low, so no shift
@@ -49,6 +50,13 @@ proc pad_output { block port } {
   error "port $port has no pad"
 }
 
+# Cells that this session inserts are kept from the later functional repairs,
+# which see no use for them and would size them down or remove them.
+set cells_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+
 # reset delay
 # rst_n reaches the synchronizers, and in test mode every register through
 # the bypass muxes, so its removal checks are met by delay cells right after
@@ -88,6 +96,19 @@ close $handle
 # repair at global routing follows.
 repair_timing -hold -hold_margin $margin -setup_margin 0
 detailed_placement
+
+set shift_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $cells_before [$inst getName]] } {
+    lappend shift_cells [$inst getName]
+  }
+}
+if { [llength $shift_cells] > 0 } {
+  set_dont_touch [get_cells $shift_cells]
+}
+set handle [open $report a]
+puts $handle "shift-mode cells kept from later repair: [llength $shift_cells]"
+close $handle
 check_placement -verbose
 estimate_parasitics -placement
 

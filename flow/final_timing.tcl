@@ -30,6 +30,20 @@ foreach net [get_nets *] {
 }
 set spef $::env(RESULTS_DIR)/6_final_$corner.spef
 write_spef -nets $wired $spef
+
+# The rules hold one model, so the corner's RC comes from scaling its
+# capacitance, as sign-off does: 12% more at the slow corner, 12% less at the
+# fast one.
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+set handle [open $spef r]
+set text [read $handle]
+close $handle
+if { ![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] } {
+  error "no capacitance unit line in $spef"
+}
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
 read_spef $spef
 
 set report $::env(REPORTS_DIR)/6_timing_$corner.rpt

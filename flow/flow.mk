@@ -3,7 +3,7 @@ PNR_REPO_DIR := $(abspath $(PNR_FLOW_DIR)/..)
 include $(PNR_REPO_DIR)/tools/pnr_flow.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_WORK ?= $(PNR_REPO_DIR)/build/pnr
 PNR_NETLIST ?= $(PNR_REPO_DIR)/build/syn/cuanza_chip.v
 PNR_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_func.sdc

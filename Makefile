@@ -104,9 +104,12 @@ signoff-layout:
 
 # sign-off run
 # SIGNOFF OPEN exits 0 as well, so only the verdict line counts.
+# SIGNOFF_FLAGS takes --release and --record for a release run.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(SIGNOFF_CHECKS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) 2>&1 \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	  | tee $(SIGNOFF_CHECKS)/signoff-run.log
 	tail -1 $(SIGNOFF_CHECKS)/signoff-run.log | grep -q '^SIGNOFF PASS'
 

@@ -139,8 +139,10 @@ Design review
      - medium
      - Latency is counted from the pins. The capture flops are the FIFO's
        write stage and the hash shares stage 2, for about 14.7 cycles.
-     - planned: a bench assertion on the latency of every sample from its
-       ``in_clk`` edge to its class, with the ``in_clk`` phase swept
+     - ``make latency``: a monitor bound into the core checks every sample
+       from its ``in_clk`` edge to its class over twelve ``in_clk`` phases
+       and the bench's runs; worst 14 cycles, typical 13. A copy with the
+       write pointer three cycles late fails it at 17.
    * - O3
      - With a 2.04 mm wire, two mux levels, the bypass and 5% OCV, the bank
        read needs about 3.0 ns against the 3.2 ns left at a 1.5 ns advance.

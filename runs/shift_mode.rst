@@ -94,3 +94,68 @@ came out 0.20 ns short after routing (t2), so the margin was raised to
 links with a little hold slack, and inserts 5,460 delay cells (417 at
 0.1 ns). Going back to 0.1 ns now that the chains no longer start at an
 input register would save most of them; that run was not made.
+
+Repair at its cause
+-------------------
+
+The t5 layout carried 5,460 shift-mode delay cells. The scan-link hold paths
+of its clock tree, before the shift repair, were read at the fast corner on
+placement estimates (4,838 links, one worst path each)::
+
+  0.077 slack, skew 0.308, reconvergence -0.204, data 0.137 ns
+    u_core.u_model.g_context[3].stored[82]$_DFF_PN1_ -> u_core.u_model.g_context[0].stored[100]$_DFF_PN1_
+
+======================  ======  ==================  ============  ==========  =========
+links                   count   slack under 0.3 ns  median skew   median      median
+                                                    left after    link delay  slack
+                                                    reconvergence
+======================  ======  ==================  ============  ==========  =========
+on one leaf buffer      1,275   1,218               0.000 ns      0.157 ns    0.203 ns
+on two leaf buffers     3,563   3,516               0.045 ns      0.150 ns    0.154 ns
+======================  ======  ==================  ============  ==========  =========
+
+No link missed hold (the worst had +0.077 ns). A link's delay is the flop's
+clock-to-output time and a short wire, 0.15 ns, and the skew between two
+leaves, after the shared part of the tree is credited back, is 0.05 ns at
+the median and up to 0.10 ns where the two flops hang below different clock
+gates. The 0.3 ns margin therefore asked almost every link for delay, and so
+did every functional path with less than 0.3 ns in shift mode, because the
+flops' D-pin hold checks hold whatever the scan enable.
+
+The margin of 0.3 ns had been set against the error of the estimates. Held
+against the routed layout's extraction (sign-off's fast parasitics of t5),
+the estimate of a scan link's hold slack was off by -0.007 ns at the median,
+-0.028 ns at the 5th and -0.064 ns at the 1st percentile, and by -0.092 ns at
+worst among the links that the repair had worked on, so 0.1 ns covers it.
+
+Three changes followed:
+
+- Once the tree is built, each domain's run of a chain is ordered again by
+  the tree (``flow/scan_reorder.tcl``): the flops of one leaf follow each
+  other and the leaves follow the branches. Links on one leaf rose from 1,275
+  to 4,052 of 4,835, and links under 0.1 ns fell from 143 to 6.
+- The shift repair runs at 0.1 ns.
+- The cells that the shift repair inserts are kept from the later functional
+  repairs. Without that, the global route stage's sizing took them down
+  (470 cells resized, 37 down) and shift hold failed by 1.37 ns at the slow
+  corner on the input bus (``in_valid`` to ``u_entry[7].stored[35]``), which
+  the shift repair had padded within its functional window.
+
+What the shift repair still inserts lies on the input bus and the FIFO's
+write side, whose D-pin paths from the pins and from the capture registers
+need about 1.4 ns in shift mode (288 of the 410 endpoints are FIFO entries),
+and on a few links between leaves.
+
+A routed ECO stage follows detailed routing (``tools/routed_eco.tcl``): it
+times shift and functional mode on the extracted wires at the fast corner
+and repairs hold only where it misses. On this layout it found nothing to
+repair (hold +0.048 ns in both modes). Tried on an earlier layout with its
+target raised to 0.1 ns in functional mode, it inserted 99 cells and took
+hold from +0.073 to +0.101 ns.
+
+======================================  ===============  ===============
+figure                                  t5               flow of 4763910
+======================================  ===============  ===============
+shift-mode delay cells                  5,460            547
+reset delay cells                       7                6
+scan links on one leaf buffer           1,275            4,052

@@ -7,7 +7,7 @@ include flow/flow.mk
 
 .PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
-.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing views views-pin-list
+.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-extra views views-pin-list
 
 all: place
 
@@ -179,6 +179,16 @@ signoff-floorplan: $(BLOCKED_DEF)
 signoff-fill-timing:
 	$(MAKE) --no-print-directory -f flow/fill_timing.mk fill-timing fill-timing-bad \
 	  FILL_TIMING_LAYOUT=$(PNR_RESULTS) FILL_TIMING_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/fill_timing
+
+# the kit's extra DRC rules, fill rules among them, on the final GDS: over an
+# hour on one core, so a run of its own outside make signoff
+SIGNOFF_EXTRA_OUT ?= build/signoff-extra
+
+signoff-extra:
+	$(SIGNOFF) run signoff/cuanza_extra.toml --only drc -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) \
+	  --out $(SIGNOFF_EXTRA_OUT) 2>&1 | tee $(SIGNOFF_EXTRA_OUT).log
+	tail -1 $(SIGNOFF_EXTRA_OUT).log | grep -q '^SIGNOFF PARTIAL'
+	grep -q '^PASS  drc' $(SIGNOFF_EXTRA_OUT).log
 
 clean:
 	rm -rf build/*

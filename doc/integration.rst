@@ -281,16 +281,22 @@ upper right corner   (3,339.84, 3,337.74) um
 size                 400 x 400 um
 ===================  ===================================
 
-The box holds no cell and no signal wire, and no Activ fill. The power grid
-crosses it: ``VDD`` and ``VSS`` straps on TopMetal1 and TopMetal2, joined by
-TopVia2. Metal fill (datatype 22) covers it on Metal1 to Metal5, TopMetal1
-and TopMetal2, because the density windows around the corner fail without
-it. ``build/views/monitor_corner.txt`` lists these shapes by layer.
+The box holds no cell and no signal wire, and no Activ or GatPoly fill. The
+power grid crosses it: ``VDD`` and ``VSS`` straps on TopMetal1 and TopMetal2,
+joined by TopVia2. Metal fill covers it on Metal1 to Metal5, TopMetal1 and
+TopMetal2 (GDS layers 8, 10, 30, 50, 67, 126 and 134, datatype 22). No fill
+shape crosses the box's edge, and the fill outside keeps its layer's fill
+clearance from it (0.42 um on Metal1 to Metal5, 5.0 um on TopMetal1 and
+TopMetal2, 1.5 um for Activ). ``build/views/monitor_corner.txt`` lists these
+shapes by layer.
 
-When the monitor is placed, every fill shape of datatype 22 inside the box is
-removed on the layers that the monitor uses, and the density rules are then
-checked again on the merged GDS. Metal1 to Metal5 are free for the monitor's
-own wiring, and the TopMetal1 and TopMetal2 straps stay in place.
+When the monitor is placed, the fill in the box is removed by deleting every
+datatype 22 shape of those seven layers inside it, and the merged GDS is
+checked again. The density windows around the corner do not depend on that
+fill: with it deleted from the layout of commit e3b242e, the PDK's density
+check passed every rule (lowest windows 30.3% on Metal2 and 33.2% on Metal1,
+against 25%). Metal1 to Metal5 are free for the monitor's own wiring, and the
+TopMetal1 and TopMetal2 straps stay in place.
 
 Scan test
 ---------

@@ -491,6 +491,32 @@ The static drop limit is 2% per rail at 1.25 times the workload's power.
 Static drop is linear in current, so the limit at the workload's power is
 1.6%.
 
+Fill
+----
+
+Metal fill is drawn on datatype 22 of Metal1 to Metal5, TopMetal1 and
+TopMetal2 after the seal ring, in the top cell of the GDS, and Activ fill
+beside the cells' device layers. A grid of 4.99 um boxes at 2.0 um spacing
+covers open areas, and strips along each layer's routing direction, 1.0 to
+4.99 um wide and at most 5.0 um long, fill the gaps between wires, 0.42 um
+from drawn metal. TopMetal1 and TopMetal2 take 5 x 10 um boxes at 3 um
+spacing, 5 um from drawn metal. A 200 um tile takes no more strips once its
+metal reaches 55%, below the maxima for the die and the window. GatPoly needs
+no fill. Every shape keeps the PDK's fill width, length and space rules.
+
+The monitor corner is the box from (2,939.84, 2,937.74) to (3,339.84,
+3,337.74) um, the placement blockage of the final DEF. It holds metal fill on
+the seven metal layers (GDS layers 8, 10, 30, 50, 67, 126 and 134, datatype
+22), and no Activ or GatPoly fill. No fill shape crosses its edge, and fill
+outside keeps the layer's fill clearance from it (0.42 um on Metal1 to
+Metal5, 5.0 um on TopMetal1 and TopMetal2, 1.5 um for Activ). When the
+monitor is placed, the fill in the box is removed by deleting every datatype
+22 shape of those layers inside it. The fill around the box is dense enough for
+the density windows to pass without the fill inside it. With that fill
+deleted from the layout of commit e3b242e, the PDK's density check passed
+every rule, the lowest windows being 30.3% on Metal2 and 33.2% on Metal1
+against a minimum of 25%.
+
 Spare cells
 -----------
 

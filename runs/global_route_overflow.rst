@@ -50,7 +50,7 @@ layout   change                                              first       final
                                                              routes      overflow
 =======  ==================================================  ==========  ==========
 base     flow of commit e3b242e                              17,215 on   4 edges
-                                                             9,202 edges
+                                                             9,202
 a        scan chains ordered on the tree, shift repair at    16,055 on   7 edges
          0.1 ns (``runs/shift_mode.rst``)                    8,698
 b        a, and one free site beside each of the 4,202       13,063 on   11 edges

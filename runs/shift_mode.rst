@@ -105,14 +105,14 @@ placement estimates (4,838 links, one worst path each)::
   0.077 slack, skew 0.308, reconvergence -0.204, data 0.137 ns
     u_core.u_model.g_context[3].stored[82]$_DFF_PN1_ -> u_core.u_model.g_context[0].stored[100]$_DFF_PN1_
 
-======================  ======  ==================  ============  ==========  =========
-links                   count   slack under 0.3 ns  median skew   median      median
-                                                    left after    link delay  slack
+======================  ======  ==================  ==============  ==========  =========
+links                   count   slack under 0.3 ns  median skew     median      median
+                                                    left after      link delay  slack
                                                     reconvergence
-======================  ======  ==================  ============  ==========  =========
-on one leaf buffer      1,275   1,218               0.000 ns      0.157 ns    0.203 ns
-on two leaf buffers     3,563   3,516               0.045 ns      0.150 ns    0.154 ns
-======================  ======  ==================  ============  ==========  =========
+======================  ======  ==================  ==============  ==========  =========
+on one leaf buffer      1,275   1,218               0.000 ns        0.157 ns    0.203 ns
+on two leaf buffers     3,563   3,516               0.045 ns        0.150 ns    0.154 ns
+======================  ======  ==================  ==============  ==========  =========
 
 No link missed hold (the worst had +0.077 ns). A link's delay is the flop's
 clock-to-output time and a short wire, 0.15 ns, and the skew between two

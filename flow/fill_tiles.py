@@ -81,6 +81,7 @@ blocking = {name: [layout.layer(gds_layer, 0)] for name, (gds_layer, *_) in FILL
 blocking["Activ"] = [layout.layer(*layer) for layer in ACTIV_NEIGHBOURS]
 wires = {name: pya.Region() for name in FILL}
 outlines = {name: pya.Region() for name in FILL}
+
 # The edge of the monitor corner blocks every layer, so that no fill shape
 # crosses it and the fill outside keeps its space to the monitor's layout.
 monitor_edge = monitor.sized(to_dbu(MANUFACTURING_GRID)) - monitor
@@ -88,6 +89,7 @@ for name, indexes in blocking.items():
     outlines[name].insert(monitor_edge)
     for index in indexes:
         wires[name].insert(top.shapes(index))
+
 cell_layers = {}
 for instance in top.each_inst():
     cell = instance.cell_index
@@ -207,9 +209,9 @@ for name, (gds_layer, direction, clearance, space, passes) in FILL.items():
     # one order of the shapes, whatever order the threads delivered them in
     fill = fill.merged()
     narrow = fill.with_bbox_min(None, to_dbu(least), False).count()
-    long = fill.with_bbox_max(to_dbu(longest) + 1, None, False).count()
-    if narrow or long:
-        fail(f"{name} fill: {narrow} shapes narrower than {least} um, {long} longer than {longest} um")
+    overlong = fill.with_bbox_max(to_dbu(longest) + 1, None, False).count()
+    if narrow or overlong:
+        fail(f"{name} fill: {narrow} shapes narrower than {least} um, {overlong} longer than {longest} um")
     top.shapes(layout.layer(gds_layer, FILL_DATATYPE)).insert(fill)
     lines.append(f"{name:10s} {fill.count():9d} boxes {fill.area() * dbu * dbu / 1e6:8.3f} mm2")
     note(lines[-1])

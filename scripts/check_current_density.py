@@ -15,6 +15,7 @@ SHARE = 0.70
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TOLERANCE = 5
+VIA_REACH = 480
 BUCKETS = {"Metal1": 5000}
 BUCKET = 20000
 TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
@@ -566,6 +567,14 @@ def check_net(job):
                 continue
             candidates = {item[1] for item in cut_grid.overlapping(cut_layer, a, b)}
             if not candidates:
+                # A grid via aligned to the routing tracks can stand up to a
+                # track off the node that the drop analysis gives it.
+                low = (min(a[0], b[0]) - VIA_REACH, min(a[1], b[1]) - VIA_REACH)
+                high = (max(a[0], b[0]) + VIA_REACH, max(a[1], b[1]) + VIA_REACH)
+                candidates = {item[1] for item in cut_grid.overlapping(cut_layer, low, high)}
+                if candidates:
+                    counts["vias off their node"] += 1
+            if not candidates:
                 if any("/" in item[1] for item in grid.find(first, *a) + outlines.find(first, *a)) and \
                         any("/" in item[1] for item in grid.find(second, *b) + outlines.find(second, *b)):
                     unmatched[cut_layer] += 1
@@ -659,7 +668,7 @@ def main():
             if overall is None or share > overall[0]:
                 overall = (share, net, layer, where)
         details = ", ".join("%s %d" % (key, value) for key, value in sorted(counts.items())
-                            if key in ("rows", "vias", "on cell outlines") or key.startswith("pin"))
+                            if key in ("rows", "vias", "on cell outlines", "vias off their node") or key.startswith("pin"))
         print("%s: %s" % (net, details))
     if overall:
         print("worst share %.1f%% on %s %s at %s" % (100 * overall[0], overall[1], overall[2], overall[3]))

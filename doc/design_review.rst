@@ -111,8 +111,10 @@ Design review
      - The bank clocks lead by 2.5 ns (at least 2.3 ns). The entries are
        interleaved so that the half select sits beside each bank and only 32
        bits of each bank travel.
-     - planned: routed slow-corner timing of every bank-to-candidate path,
-       with the measured advance, in each run record
+     - routed slow-corner slack from each bank's read data to the candidate
+       registers, in the layout's final report of commit ebe9d0b: +0.96,
+       +1.54, +1.27, +1.30, +1.36, +0.86, +1.85 and +1.67 ns for banks 0 to
+       7, at a measured advance of 2.77 ns (2.48 ns with derates)
    * - B5
      - The workload fed at the full input rate (0.941 a cycle) to a core that
        sustains 0.86 drops about 56 samples a band line, while the sustained
@@ -148,7 +150,8 @@ Design review
        read needs about 3.0 ns against the 3.2 ns left at a 1.5 ns advance.
      - medium
      - As B4.
-     - as B4
+     - as B4: worst bank read +0.86 ns (bank 5 to ``candidate[6]``); the
+       whole sign-off run gives +0.83 ns on that path
 
 Second review
 -------------

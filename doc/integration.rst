@@ -9,8 +9,9 @@ function, the ports and the registers are defined in the Cuanza-HLC
 specification and the Cuanza-HLC interface description. These notes give what
 is needed to place, supply, clock and test the chip.
 
-The design is not signed off. The whole sign-off run of commit 4548b5e ends
-SIGNOFF OPEN with one open item, listed under Not checked below.
+Release 1.0 is commit 38bc1aa. The whole sign-off run on record, on the same
+layout, ends SIGNOFF PASS. The PDK's extra DRC rules were not run to the end
+on its GDS (section Not checked).
 
 Views
 -----
@@ -230,22 +231,23 @@ and leaves through the same pad cell as the data, from the root of the
 register tree, so it is never later than the output registers' clock. A word
 moves at a rising edge of ``out_clk`` where ``out_valid`` and ``out_ready``
 are both high. ``out_ready`` selects a hold mux in front of each output
-register, and this path from the ``out_ready`` pin is the chip's worst setup
-path. The SPI rules on transfer length, the first edge after ``spi_cs_n``
-falls and the gap between transfers are given in the Cuanza-HLC interface
-description, section SPI.
+register. The chip's worst setup paths start at pins: ``in_valid`` to its
+capture register, then ``out_ready`` to the output registers. The SPI rules
+on transfer length, the first edge after ``spi_cs_n`` falls and the gap
+between transfers are given in the Cuanza-HLC interface description, section
+SPI.
 
-The whole sign-off run of commit 4548b5e measured these slacks at the pins,
-with 5% derates:
+The whole sign-off run on record (layout of commit ebe9d0b, the release's)
+measured these slacks at the pins, with 5% derates:
 
-=====================================  =============  ===========
-check                                  corner         slack (ns)
-=====================================  =============  ===========
-``out_ready`` to the output registers  slow           +0.716
-``out_valid`` output delay             slow           +2.140
-``out_data`` output hold               slow           +1.533
-``out_data`` output hold               fast           +0.276
-=====================================  =============  ===========
+======================================  =============  ===========
+check                                   corner         slack (ns)
+======================================  =============  ===========
+``out_ready`` to the output registers   slow           +0.844
+output delay, worst ``out_data`` bit    slow           +2.765
+``out_data`` output hold                slow           +1.537
+``out_data`` output hold                fast           +0.315
+======================================  =============  ===========
 
 Board load
 ----------
@@ -328,10 +330,11 @@ chain  input           output           flops   clock domains
 The first bit shifted in appears at ``scan_out`` after as many shifts as the
 chain has flops. ``scan_out`` is the last flop's output gated by ``scan_en``,
 so it reads 0 outside shift. ``build/views/tests/scan_chains.tsv`` gives the
-order of every chain. In the sign-off run of commit 4548b5e the shift
-simulation of the final netlist compared 2,126 bits on each chain with no
-error, and reported a failure on the same netlist with one link of chain 1
-cut.
+order of every chain. In ``make signoff`` on a clean checkout of the release
+commit the shift simulation of the final netlist compared 2,126 bits on each
+chain with no error, and reported a failure on the same netlist with one link
+of chain 1 cut. 4,841 of the 4,949 flops are on the chains; the 108 left off
+are the spare cells' flops.
 
 Memory BIST
 -----------
@@ -364,32 +367,34 @@ A read returns the status as it stood 1 to 3 ``clk`` cycles after
 ``spi_cs_n`` fell. ``STATUS`` bit 5 (``BIST_FAIL_ANY``) is the OR of the ten
 flags.
 
-In the sign-off run of commit 4548b5e the gate-level simulation of the final
-netlist ran the BIST after traffic and a second time:
+In ``make signoff`` on a clean checkout of the release commit the
+gate-level simulation of the final netlist ran the BIST after traffic and a
+second time:
 
-==================================  ================  ====================
-case                                ``BIST_FAIL``     verdict
-==================================  ================  ====================
-no fault                            000, then 000     pass
-bank 3 stuck at 1 in the first run  008, then 000     pass
-bank 3 fault, every macro expected  008, against 000  fails, as it must
-to pass
-==================================  ================  ====================
+======================================  ================  ====================
+case                                    ``BIST_FAIL``     verdict
+======================================  ================  ====================
+no fault                                000, then 000     pass
+a fault in each of the ten macros in    3ff, then 000     pass
+the first run
+the same faults kept, 000 expected      3ff, then 3ff     fails, as it must
+faults in all but line buffer 1, 3ff    1ff               fails, as it must
+expected
+======================================  ================  ====================
 
 Power and the power grid
 ------------------------
 
-The whole sign-off run of commit 4548b5e gives these figures for the
-workload (the noise scene of 32 bands by 1,024 columns at the full input
+The whole sign-off run on record gives these figures for the workload (the noise scene of 32 bands by 1,024 columns at the full input
 rate), at the typical corner, with the activity of the workload simulation:
 
 ==================  ===========
 part                power (mW)
 ==================  ===========
-total               132.5
+total               132.0
 pads                91.9
 macros              13.0
-clock network       4.7
+clock network       5.0
 leakage             0.26
 ==================  ===========
 
@@ -401,41 +406,37 @@ ones scaled:
 ======  =======================  ========================  ======
 rail    drop at the workload     drop at 1.25 times        limit
 ======  =======================  ========================  ======
-VDD     3.42 mV, 0.285%          4.28 mV, 0.357%           2%
-VSS     2.50 mV, 0.209%          3.13 mV, 0.261%           2%
+VDD     4.42 mV, 0.37%           5.52 mV, 0.46%            2%
+VSS     3.15 mV, 0.26%           3.94 mV, 0.33%            2%
 ======  =======================  ========================  ======
 
-The current density at 1.25 times the workload's current is at most 53.3% of
-the LEF's DC limit (Metal1 on ``VDD``, at a cell's supply pin), against 70%.
+The current density at 1.25 times the workload's current is at most 21.8% of
+the LEF's DC limit (Metal1 on ``VSS``, at a decap cell's supply pin), against
+70%.
 ``build/views/power_grid/results.txt`` gives every rail and layer, worst
 first.
 
 Not checked
 -----------
 
-- The routing check of the sign-off run stays open on its top-layer item: the
-  60 signal ports have their pins on the bond pads (TopMetal2), which the
-  locked limit counts as signal routing above Metal5. No signal wire lies
-  above Metal5.
-- The PDK's extra DRC rules were not run, for a design of this size, nor the
-  strict antenna deck. DRC and LVS do not look inside the PDK's macros and
-  pad cells.
-- Timing with the metal fill was not run, because the fill is drawn only in
-  the GDS. The fill's 0.5 um boxes would break M2Fil.a1 and M3Fil.a1 (1.0 um)
-  of the PDK's maximal deck, which the sign-off deck does not run.
-- Antenna rules were not checked on the inputs of ``bondpad_70x70`` and
-  ``sg13g2_IOPadOut30mA``, whose LEF has no gate area.
+- The PDK's extra DRC rules, which a sign-off run of this size leaves out,
+  were not run to the end on the released GDS, for want of memory beside the
+  whole sign-off run. The fill rules among them passed with the PDK's decks on
+  the fill of an earlier layout, and the fill script holds every shape to
+  their width and length.
+- The strict antenna deck was not run. DRC and LVS do not look inside the
+  PDK's macros and pad cells. Antenna rules were not checked on the inputs of
+  ``bondpad_70x70`` and ``sg13g2_IOPadOut30mA``, whose LEF has no gate area.
+- The sign-off run's timing and power leave out the fill. The project's own
+  check times every mode with the fill as grounded metal, where setup keeps
+  +0.206 ns at the slow corner and hold is met; power with fill was not
+  computed.
 - The IR analysis leaves out the pads' own current, and ``IOVDD`` and
   ``IOVSS`` were not analysed. The power figures leave out glitch power,
   because the activity comes from a simulation without cell delays.
 - The RTL check proves all but 228 of 17,033 compare points, which rest on
   20,000 random cycles. Mutants that the ports cannot show are left, and the
-  testbench cannot observe sample latency or the guard around ``A_BIST_EN``
-  at the ports.
-- Global routing ends with 4 gcell edges one track over capacity, although
-  detailed routing is clean.
-- The shift-mode repair inserts 5,460 delay cells at its 0.3 ns margin, and
-  a lower margin was not tried.
+  testbench cannot observe the guard around ``A_BIST_EN`` at the ports.
 - The timing models cover the functional mode only. The bist mode has the
   same constraints, and no model of the shift mode was written. The
   parasitics come from the layout tool's extraction, not from the sign-off

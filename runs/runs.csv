@@ -27,3 +27,12 @@ shift_mode t4,detailed route signoff,0.592,,0.179,,0,
 shift_mode t5,detailed route signoff,0.716,,0.149,,0,
 signoff_run first whole run,whole signoff,0.716,0.000,0.149,,4,693197
 signoff_run second whole run,whole signoff,0.716,0.000,0.151,4,0,694267
+global_route_overflow base,global route,,,,4,,
+global_route_overflow a,global route,,,,7,,
+global_route_overflow b,global route,,,,11,,
+global_route_overflow c,global route,,,,1,,
+global_route_overflow d,global route,,,,2,,
+global_route_overflow e,global route,,,,0,,
+shift_mode via stacks before keeping shift cells,detailed route signoff,0.831,,-1.370,,,
+shift_mode via stacks with shift cells kept,detailed route signoff,0.339,,0.047,0,0,
+signoff_run whole run on record,whole signoff,0.339,0.000,0.047,0,0,627726

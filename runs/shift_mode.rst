@@ -159,3 +159,18 @@ figure                                  t5               flow of 4763910
 shift-mode delay cells                  5,460            547
 reset delay cells                       7                6
 scan links on one leaf buffer           1,275            4,052
+utilization, plan's formula             54.2%            53.4%
+power, workload                         132.5 mW         132.0 mW
+hold, func, fast                        +0.149 ns        +0.047 ns
+hold, shift, fast                       +0.189 ns        +0.047 ns
+hold, bist, fast                        +0.149 ns        +0.047 ns
+hold, shift, slow                       +0.612 ns        +0.230 ns
+setup, func, slow                       +0.716 ns        +0.339 ns
+======================================  ===============  ===============
+
+The figures of the new flow are from the whole sign-off run on record, on the
+layout of commit ebe9d0b (``runs/signoff_run.rst``). Functional hold at the
+fast corner now has +0.047 ns, at the line buffers' address inputs, where the
+functional repair at global routing aims for 0.1 ns on estimated wires. The
+worst setup path is now the input bus (``in_valid`` to ``rise_valid``),
+whose delay cells for shift mode sit on its functional path.

@@ -93,9 +93,25 @@ The fill tables also report 9,064 ``metal1_pin_Offgrid`` markers on Metal1
 pin shapes inside the SRAM macros and the pad clamp cells, which the unfilled
 GDS holds too; they are not fill.
 
-On the layout of commit ebe9d0b the same script writes 0.94 million shapes
-(Metal2 208,794, Metal3 165,685, Metal4 193,509, Metal5 215,662) in 92 s.
-The whole sign-off run judges its density (``runs/signoff_run.rst``).
+Released layout
+---------------
+
+On the layout of commit ebe9d0b, which is the release's byte for byte, the
+same script writes 0.94 million shapes (Metal2 208,794, Metal3 165,685,
+Metal4 193,509, Metal5 215,662) in 92 s. On that GDS (SHA-256 eda508e2...):
+
+- the 30 fill rules of the maximal deck (its fill sections taken from the
+  PDK's file at run time, AFil.a to TM2Fil.d): 0 errors, in 90 s
+- the PDK's ``run_drc.py`` with the tables ``metalnfiller``, ``activfiller``,
+  ``gatpolyfiller``, ``topmetal1filler`` and ``topmetal2filler``: "No DRC
+  violations detected in the layout", in 402 s
+- the whole sign-off run's DRC, with the density rules: 0 violations
+  (``runs/signoff_run.rst``)
+
+The same run-time deck of fill sections reports the 966,751 width markers
+above on the fill of commit e3b242e, so it reads the fill. Neither run is the
+sign-off command's; its DRC with the extra rules was not run to the end
+(``runs/signoff_run.rst``, section The PDK's extra rules).
 
 Not run here: the rest of the maximal deck on the new fill, timing with fill
 (``runs/fill_timing.rst``) and LVS.

@@ -1,6 +1,159 @@
 Whole sign-off runs
 ===================
 
+Release 1.0
+-----------
+
+The layout of commit ebe9d0b was built in a work area from the synthesized
+netlist (``make -f flow/flow.mk pnr-final``, eight threads) and read by the
+whole sign-off run on record, ``signoff run signoff/cuanza.toml -j 8 --record
+--out build/signoff``, which took 58 minutes. Its GDS has the
+SHA-256 ``eda508e275127ab859e41b658169e108964d94107426de64aefa205cf82bc3a5``.
+The verdict::
+
+  SIGNOFF PASS cuanza: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  figures: bench_sustained_rate=0.9998 bench_conflict_free_stalls=0 synth_cells=30176
+  die_area_um2=1.3542e+07 core_area_um2=8.9912e+06 cell_area_um2=6.2773e+05
+  wire_length_um=3.0549e+06 power_mw=132.03 period_ns=11.764 setup_slack_ns=0.33948
+  hold_slack_ns=0.0474 timed_endpoints=49409 exceptions=15 excepted_endpoints=886
+  max_delays_ns=65
+
+``record`` wrote those 15 figures to ``runs/signoff.csv``. The goals of the
+locked limits passed: 0 um of signal wire on TopMetal1 and on TopMetal2, and
+the die area of 13,542,400 um2.
+
+Release run
+~~~~~~~~~~~
+
+The release run was the sign-off step of ``make signoff`` on the clean clone
+of the release commit 38bc1aa (``signoff run signoff/cuanza.toml -j 8
+--release``), run a second time in that clone after the kernel had stopped
+the first (section Own checks of make signoff). It read the rebuilt
+GDS, the same file as the run on record, took 48 minutes, and ended::
+
+  PASS  routing      5 of 5 items passed, 2576 s
+  PASS  drc          3 of 3 items passed, 2874 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cuanza: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal those on record. ``lock`` had nothing to compare in the
+clone, which holds the locked limits but no copy of the lock they came from;
+in the work area the same configuration passed ``lock`` (2 of 2 items). The
+release bars leave out the PDK's extra DRC rules for a design of this size.
+Nothing was open.
+
+=================================  ====================================================
+check                              result on record
+=================================  ====================================================
+slack, every mode and corner       setup +0.339 ns (func and bist, slow; ``in_valid``
+                                   to ``rise_valid``), hold +0.047 ns (every mode, fast;
+                                   line buffer 1's ``A_ADDR[9]``); shift setup
+                                   +17.137 ns, shift hold +0.230 ns at the slow corner
+bank read                          +0.827 ns from bank 5 to ``candidate[6]``, the worst
+                                   of the eight banks
+clocks                             clock slew 74 ps at typical (150), port skew within
+                                   limits in every mode
+drc                                0 violations, the main rules and density; the PDK's
+                                   extra rules left out (over 10,000 cells)
+lvs                                25 of 25 items; the PDK's macros, pads and fillers
+                                   are black boxes
+routing                            0 router violations, no opens or shorts; 3,054,944 um
+                                   of wire, none on TopMetal1 or TopMetal2
+antenna                            0 nets
+ir                                 VDD 4.42 mV (0.37%), VSS 3.15 mV (0.26%) at the
+                                   workload (limit 1.6%)
+power, workload                    132.0 mW: 91.9 mW in the pads, 13.0 mW in the
+                                   macros, 5.0 mW in the clock network, 0.26 mW leakage
+placement                          37,693 placed cells, 627,726 um2 of cells,
+                                   utilization 52.5% by the command's formula
+rtl, equiv                         4,841 registers; 228 of 17,033 compare points on
+                                   random cycles, as before
+mutants                            28 of 30 (93.3%), 17 of 20 control (85%)
+coverage                           99.3% of lines, 98.7% of branches
+size                               30,176 synthesized cells, 28,143 without buffers and
+                                   ties
+=================================  ====================================================
+
+The layout's own final report on the same layout, with capacitance scaled by
+corner as at sign-off, gave setup +0.321 ns and hold +0.048 ns, a bank clock
+advance of 2.768 ns (2.483 ns with derates), and these bank read slacks to
+the candidate registers at the slow corner:
+
+====  ======  ====  ======
+bank  slack   bank  slack
+====  ======  ====  ======
+0     +0.960  4     +1.360
+1     +1.544  5     +0.863
+2     +1.270  6     +1.847
+3     +1.301  7     +1.667
+====  ======  ====  ======
+
+Own checks of ``make signoff``
+------------------------------
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` was run on a fresh
+clone of the release commit 38bc1aa, in an empty build folder, with eight
+threads for the layout and eight jobs for the sign-off command. Synthesis
+gave the same netlist as the work area's, and the layout and its GDS came out
+the same byte for byte: GDS SHA-256
+``eda508e275127ab859e41b658169e108964d94107426de64aefa205cf82bc3a5``, the
+file that the whole run on record read. Synthesis and the layout to the
+filled GDS took about six minutes.
+
+Its sign-off step was killed by the kernel for want of memory after 590 s,
+with 21 checks passed, while another job of the session (a fill-rule deck on
+the same GDS) ran beside it, and the current density step then found no IR
+results. Both steps were run again in the same clone, with nothing else
+running (section Release run above). Every other step passed on its first
+run:
+
+=====================================  ================================================
+step                                   result
+=====================================  ================================================
+four-state reset simulation            0 unknown control outputs in 200 cycles after
+                                       reset, on the RTL and the final netlist
+scan shift simulation                  chains of 1,614, 1,613 and 1,614 flops (3 lockup
+                                       latches in chain 2), 2,126 bits compared in each,
+                                       0 errors
+scan share                             4,841 of 4,949 flops on 3 chains; the 108 left off
+                                       are the spare cells' flops, 0 faults
+BIST on the final netlist              no fault: 000, then 000; a fault in each of the ten
+                                       macros: 3ff, then 000
+spare cells                            54 clusters, worst distance 227.0 um (250), inputs
+                                       tied, no spare flop in a chain
+decap                                  13,820 gaps of four sites or more, all with decap
+TopMetal2 spacing                      0 faults
+floorplan                              utilization 53.4% by the plan's formula, chains of
+                                       1,614, 1,613 and 1,614
+timing with fill                       every slack met; setup +0.206 ns at the slow corner
+=====================================  ================================================
+
+Each step also ran on its bad input and failed there, as it must. The
+current density step, run again after the release run in the same clone,
+passed: 21.8% of the DC limit at worst at 1.25 times the current, on Metal1
+of ``VSS`` at a cell's supply pin, and it failed on its bad input.
+
+``make views`` in the same clone then wrote the hand-off views: 21 files and
+a manifest, which names commit 38bc1aa and the GDS eda508e2... as the file
+that the release run read.
+
+The PDK's extra rules
+---------------------
+
+``make signoff-extra`` runs the sign-off command's DRC with the PDK's extra
+rules on (``signoff/cuanza_extra.toml``). It was started twice on the
+released GDS beside the whole sign-off run on record, with four and then two
+parts at a time, and each time the run was stopped with 2 GB of the 47 GB
+left, so that the whole run could finish: the whole run's own process held
+18 GB, and one part of the extra rules 9 GB. It was not run to the end, and
+its rules, the fill rules among them, stay unchecked on the released GDS.
+The fill rules were run with the PDK's decks on the fill of the layout of
+commit e3b242e, with no marker (``runs/fill_rules.rst``).
+
+Earlier runs
+------------
+
 The layout was rebuilt from the synthesized netlist with the flow of commit
 e3b242e (``make -f flow/flow.mk pnr-final``, six threads) and read by the
 whole sign-off run, ``signoff run signoff/cuanza.toml -j 8 --record --out
@@ -16,7 +169,7 @@ compare yet. The same layout, built a second time from scratch in another
 work area, gave the same DEF byte for byte.
 
 First whole run
----------------
+~~~~~~~~~~~~~~~
 
 An earlier whole run, on the layout built by the flow of commit 4ee68c3
 (before the supply-pin and fill fixes), ended::
@@ -47,7 +200,7 @@ The drop passed at 0.61%, but the project's current density check failed at
 Supply ports now keep a pin on every pad.
 
 Results of the second run
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================  ====================================================
 check                              result
@@ -100,7 +253,7 @@ each session, gave setup +0.745 ns at the slow corner and hold +0.181 ns at
 the fast one, and a bank clock advance of 2.70 ns (2.42 ns with derates).
 
 make signoff from a clean checkout
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was run on a fresh clone of commit 4548b5e with eight
 threads, from synthesis to the own checks, in 86 minutes. Its summary::
@@ -117,7 +270,7 @@ within 2% of ``runs/signoff.csv``. The own checks gave the same figures as
 above (current density 53.3%).
 
 Not checked
------------
+~~~~~~~~~~~
 
 The metal fill is drawn into the GDS only, so no timing run saw it. The kit's
 extra DRC rules and the strict antenna deck were not run, and neither DRC nor

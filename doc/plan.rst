@@ -455,6 +455,13 @@ input bus and the scan inputs keep their functional windows. The scan chains
 start with the core clock's registers, because a scan input that fed an input
 register would be bounded by the 10 ns crossing limit in functional mode.
 
+Capture runs at the shift clock's 20 MHz with ``test_mode`` high and
+``scan_en`` low. The sign-off modes do not include it, because in capture the
+input and SPI domains run on ``clk`` and their crossings become timed paths
+with no case of their own in the sign-off configuration. The fill timing check
+of ``make signoff`` times it at both corners, with and without fill, from its
+own constraints (``constraints/cuanza_capture.sdc``).
+
 Buffer depths
 -------------
 

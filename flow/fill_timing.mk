@@ -13,7 +13,7 @@ FILL_TIMING_ODB ?= $(FILL_TIMING_LAYOUT)/6_final.odb
 FILL_TIMING_GDS ?= $(FILL_TIMING_LAYOUT)/6_final.gds
 FILL_TIMING_DEF ?= $(FILL_TIMING_LAYOUT)/6_final.def
 FILL_TIMING_DIR ?= $(FILL_TIMING_REPO_DIR)/build/fill_timing
-FILL_TIMING_MODES ?= func shift bist
+FILL_TIMING_MODES ?= func shift capture bist
 FILL_TIMING_CORNERS ?= slow fast
 FILL_TIMING_UNITS ?= 1000
 

@@ -19,16 +19,25 @@ without fill.
 Run on the layout of commit ebe9d0b (``build/fill_timing_final``), with the
 893,217 metal fill shapes of that layout, slack in ns:
 
-=====  ======  ============  ===========  ===========  ==========  ===============
-mode   corner  setup before  setup after  hold before  hold after  wire capacitance
-=====  ======  ============  ===========  ===========  ==========  ===============
-func   slow    +0.299        +0.206       +0.259       +0.348      480.4 to 570.6 pF
-func   fast    +4.099        +4.082       +0.057       +0.087      377.5 to 448.4 pF
-shift  slow    +17.023       +15.464      +0.259       +0.348      as func
-shift  fast    +23.090       +22.868      +0.057       +0.087      as func
-bist   slow    +0.299        +0.206       +0.259       +0.348      as func
-bist   fast    +4.099        +4.082       +0.057       +0.087      as func
-=====  ======  ============  ===========  ===========  ==========  ===============
+=======  ======  ============  ===========  ===========  ==========  ===============
+mode     corner  setup before  setup after  hold before  hold after  wire capacitance
+=======  ======  ============  ===========  ===========  ==========  ===============
+func     slow    +0.299        +0.206       +0.259       +0.348      480.4 to 570.6 pF
+func     fast    +4.099        +4.082       +0.057       +0.087      377.5 to 448.4 pF
+shift    slow    +17.023       +15.464      +0.259       +0.348      as func
+shift    fast    +23.090       +22.868      +0.057       +0.087      as func
+bist     slow    +0.299        +0.206       +0.259       +0.348      as func
+bist     fast    +4.099        +4.082       +0.057       +0.087      as func
+capture  slow    +18.429       +17.786      +0.259       +0.348      as func
+capture  fast    +23.090       +22.868      +0.057       +0.087      as func
+=======  ======  ============  ===========  ===========  ==========  ===============
+
+Capture mode (``constraints/cuanza_capture.sdc``: ``test_mode`` high,
+``scan_en`` low, ``clk`` at 20 MHz on every domain) joined the check later.
+Its rows come from the same SPEF files, timed by hand with the check's
+script (``build/capture``); its worst hold is the functional one (line buffer
+1's address from ``u_core.u_frame.s1_column[9]``), and the crossings that test
+mode turns into paths on ``clk`` have more slack than that.
 
 The fill adds 18.8% to the wire capacitance and costs 0.093 ns of setup at
 the slow corner, on the worst path (``in_valid`` to
@@ -56,5 +65,8 @@ setup to -0.286 ns, on which the check fails.
 
 Not modelled: floating fill (grounded is the bound), Activ and GatPoly fill,
 and the power of the workload with fill, which the sign-off run computes
-without it; the added capacitance is 18.8% of the wire's share of the
-switched capacitance.
+without it. The fill adds 18.8% to the wire's share of the switched
+capacitance. As an upper estimate, were all 40.1 mW of the run's power outside
+the pads 18.8% higher, the static drop on VDD, which follows the current,
+would rise from 0.37% to 0.44% at the workload (0.55% at 1.25 times the
+power, against 2%).

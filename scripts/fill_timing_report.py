@@ -56,7 +56,7 @@ def read_slacks(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--modes", default="func shift bist")
+    parser.add_argument("--modes", default="func shift capture bist")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--scales", default="slow 1.12 fast 0.88",
                         help="capacitance factor of each corner, as the extraction applied it")

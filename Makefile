@@ -79,7 +79,7 @@ BLOCKED_DEF = $(SIGNOFF_CHECKS)/6_final_blocked.def
 
 SIGNOFF_BUILD = synth signoff-layout
 SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
-  signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing
+  signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
 
 # every check runs, but nothing is judged once the build fails
 signoff:
@@ -179,6 +179,23 @@ signoff-floorplan: $(BLOCKED_DEF)
 signoff-fill-timing:
 	$(MAKE) --no-print-directory -f flow/fill_timing.mk fill-timing fill-timing-bad \
 	  FILL_TIMING_LAYOUT=$(PNR_RESULTS) FILL_TIMING_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/fill_timing
+
+# antennas, counting a diode only from the metal that joins it to the gate
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR = $(SIGNOFF_CHECKS)/antenna
+ANTENNA_THREADS ?= 4
+strict_antenna = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=cuanza_chip \
+  -rd report=$(abspath $(2)) -rd threads=$(ANTENNA_THREADS) > $(2).log 2>&1 || (tail -5 $(2).log; exit 1)
+
+signoff-antenna:
+	@mkdir -p $(ANTENNA_DIR)
+	$(PYTHON) scripts/strict_antenna.py deck $(ANTENNA_DECK) $(ANTENNA_DIR)/strict.drc
+	$(call strict_antenna,$(PNR_FINAL_GDS),$(ANTENNA_DIR)/chip.lyrdb)
+	$(PYTHON) scripts/strict_antenna.py report $(ANTENNA_DIR)/chip.lyrdb
+	$(PYTHON_EXE) tests/cases/layout/bad_antenna.py late $(ANTENNA_DIR)/late.gds
+	$(call strict_antenna,$(ANTENNA_DIR)/late.gds,$(ANTENNA_DIR)/late.lyrdb)
+	! $(PYTHON) scripts/strict_antenna.py report $(ANTENNA_DIR)/late.lyrdb > $(ANTENNA_DIR)/late.txt
+	grep -q '^Ant.b_Metal1: 1 markers' $(ANTENNA_DIR)/late.txt
 
 # the kit's extra DRC rules, fill rules among them, on the final GDS: over an
 # hour on one core, so a run of its own outside make signoff

@@ -29,5 +29,5 @@ Metal2. The PDK's deck gives 0 markers, the strict copy gives a marker on
 Ant.b at Metal1 and, through the cumulative ratio, at every metal above, and
 the check fails.
 
-Not checked: the inside of the PDK's macros and pad cells, which the deck
-reads as they are drawn in the GDS and which gave no marker either.
+The deck read the whole merged GDS, with the layouts of the PDK's macros and
+pad cells in it.

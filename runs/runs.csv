@@ -36,3 +36,5 @@ global_route_overflow e,global route,,,,0,,
 shift_mode via stacks before keeping shift cells,detailed route signoff,0.831,,-1.370,,,
 shift_mode via stacks with shift cells kept,detailed route signoff,0.339,,0.047,0,0,
 signoff_run whole run on record,whole signoff,0.339,0.000,0.047,0,0,627726
+signoff_run extra rules on the released GDS,drc with extra rules,,,,,0,
+strict_antenna on the released GDS,strict antenna,,,,,0,

@@ -142,14 +142,35 @@ The PDK's extra rules
 ---------------------
 
 ``make signoff-extra`` runs the sign-off command's DRC with the PDK's extra
-rules on (``signoff/cuanza_extra.toml``). It was started twice on the
-released GDS beside the whole sign-off run on record, with four and then two
-parts at a time, and each time the run was stopped with 2 GB of the 47 GB
-left, so that the whole run could finish: the whole run's own process held
-18 GB, and one part of the extra rules 9 GB. It was not run to the end, and
-its rules, the fill rules among them, stay unchecked on the released GDS.
-The fill rules were run with the PDK's decks on the fill of the layout of
-commit e3b242e, with no marker (``runs/fill_rules.rst``).
+rules on (``signoff/cuanza_extra.toml``). Two earlier starts beside the whole
+sign-off run on record were stopped for want of memory (the whole run's own
+process held 18 GB, one part of the extra rules 9 GB). It was then run alone
+on the released GDS (SHA-256 eda508e2..., layout of commit ebe9d0b), four
+parts at a time, in 66 minutes (``build/signoff-extra``)::
+
+  PASS  drc          3 of 3 items passed, 3978 s
+          note: not counted: 1029 markers inside black boxes, where a bond pad
+          meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+          Pad.fR_TM1, Pad.fR_TM2)
+
+The deck item reads ``ran 863 KLayout rules, density``. The 52 fill rules
+of Activ, GatPoly and Metal1 to TopMetal2 are among them, with no marker. The markers that the command
+does not count all lie in the 4 um band where a bond pad of the PDK
+(``bondpad_70x70``) abuts its pad cell, one set for each of the 78 pads:
+
+==========  =======  ====================================================
+rule        markers  cause
+==========  =======  ====================================================
+Pad.fR_M2   612      the PDK's recommended exit length of 7.0 um for metal
+Pad.fR_M3   78       that leaves a pad opening, which the PDK's pad cell
+Pad.fR_M4   78       and bond pad do not keep where they abut; no wire of
+Pad.fR_M5   78       the design's own is involved
+Pad.fR_TM1  78
+Pad.fR_TM2  105
+==========  =======  ====================================================
+
+Pad.fR is a recommended rule. The markers stay as they are, since removing
+them would mean drawing the pads other than the PDK does.
 
 Earlier runs
 ------------

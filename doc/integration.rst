@@ -9,9 +9,10 @@ function, the ports and the registers are defined in the Cuanza-HLC
 specification and the Cuanza-HLC interface description. These notes give what
 is needed to place, supply, clock and test the chip.
 
-Release 1.0 is commit 38bc1aa. The whole sign-off run on record, on the same
-layout, ends SIGNOFF PASS. The PDK's extra DRC rules were not run to the end
-on its GDS (section Not checked).
+Release 1.1 is commit 91c0f91, with the GDS of release 1.0 (commit 38bc1aa)
+unchanged. Its release run and the whole sign-off run on record, on the same
+layout, end SIGNOFF PASS, and the sign-off command's DRC with the PDK's extra
+rules passes on its GDS.
 
 Views
 -----
@@ -419,18 +420,18 @@ first.
 Not checked
 -----------
 
-- The PDK's extra DRC rules, which a sign-off run of this size leaves out,
-  were not run to the end on the released GDS, for want of memory beside the
-  whole sign-off run. The fill rules among them passed with the PDK's decks on
-  the fill of an earlier layout, and the fill script holds every shape to
-  their width and length.
-- The strict antenna deck was not run. DRC and LVS do not look inside the
-  PDK's macros and pad cells. Antenna rules were not checked on the inputs of
-  ``bondpad_70x70`` and ``sg13g2_IOPadOut30mA``, whose LEF has no gate area.
+- The sign-off command's DRC with the PDK's extra rules does not count 1,029
+  markers of the recommended rule Pad.fR (metal exit length from a pad
+  opening) where the PDK's bond pads abut their pad cells.
+- DRC and LVS do not look inside the PDK's macros and pad cells. The
+  sign-off command's antenna check reads no gate area on the inputs of
+  ``bondpad_70x70`` and ``sg13g2_IOPadOut30mA``. The strict antenna check of
+  ``make signoff`` reads the merged GDS, pad and macro layouts included, and
+  gives no marker.
 - The sign-off run's timing and power leave out the fill. The project's own
-  check times every mode with the fill as grounded metal, where setup keeps
-  +0.206 ns at the slow corner and hold is met; power with fill was not
-  computed.
+  check times every mode and scan capture with the fill as grounded metal,
+  where setup keeps +0.206 ns at the slow corner and hold is met. Power with
+  fill was not computed.
 - The IR analysis leaves out the pads' own current, and ``IOVDD`` and
   ``IOVSS`` were not analysed. The power figures leave out glitch power,
   because the activity comes from a simulation without cell delays.
@@ -441,6 +442,8 @@ Not checked
   same constraints, and no model of the shift mode was written. The
   parasitics come from the layout tool's extraction, not from the sign-off
   run's.
-- No mode times scan capture (``test_mode`` high, ``scan_en`` low), because
-  the shift mode holds ``scan_en`` high.
+- Scan capture (``test_mode`` high, ``scan_en`` low) is timed only by the
+  fill timing check of ``make signoff``, not by the sign-off command (hold
+  +0.057 ns at the fast corner without fill). Its constraints are
+  ``constraints/cuanza_capture.sdc``, which ``make views`` does not copy.
 - No order between the ``VDD`` and ``IOVDD`` ramps was analysed.

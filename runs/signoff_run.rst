@@ -1,6 +1,55 @@
 Whole sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 91c0f91. It adds scan capture to the fill timing check
+and the strict antenna check to ``make signoff``, and leaves the RTL, the
+constraints of the sign-off modes and the layout scripts as they were in
+release 1.0.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once, start to end, on a fresh
+clone of commit 91c0f91 beside the locked limits, in an empty build folder,
+with nothing else running. It took 1 hour 49 minutes and at most 25.6 GB.
+Synthesis and the layout rebuilt the GDS of release 1.0 byte for byte (SHA-256
+``eda508e275127ab859e41b658169e108964d94107426de64aefa205cf82bc3a5``). The
+sign-off step, ``signoff run signoff/cuanza.toml -j 6 --release``, ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2979 s
+  PASS  routing      5 of 5 items passed, 3552 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cuanza: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the run on record below. The rtl check left 229 of
+17,033 compare points to random cycles, against 228 in the run on record.
+Every own check passed on the final layout and failed on its bad input:
+
+=====================================  ================================================
+step                                   result
+=====================================  ================================================
+four-state reset simulation            0 unknown control outputs in 200 cycles after
+                                       reset, on the RTL and the final netlist
+scan shift simulation                  chains of 1,614, 1,613 and 1,614 flops, 2,126
+                                       bits compared in each, 0 errors
+scan share                             4,841 of 4,949 flops on 3 chains, 108 spare
+                                       flops left off
+BIST on the final netlist              000 without a fault, 3ff with a fault in each of
+                                       the ten macros
+spare cells                            54 clusters, worst distance 227.0 um
+decap                                  every gap of four sites or more
+current density                        21.8% of the DC limit at worst, at 1.25 times
+                                       the current
+TopMetal2 spacing, floorplan           0 faults
+timing with fill                       every slack met in the four modes; setup
+                                       +0.206 ns, hold +0.087 ns after fill
+strict antenna                         31 rules, 0 markers
+=====================================  ================================================
+
+``make views`` in the same clone then wrote the hand-off views.
+
 Release 1.0
 -----------
 

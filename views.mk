@@ -10,7 +10,7 @@ SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
 VIEWS_ODB = $(PNR_RESULTS)/6_final.odb
 VIEWS_DEF = $(PNR_RESULTS)/6_final.def
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_MODES = func shift bist
+VIEWS_MODES = func shift capture bist
 
 VIEWS_GDS = $(VIEWS)/cuanza_chip.gds
 VIEWS_LEF = $(VIEWS)/cuanza_chip.lef

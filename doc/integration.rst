@@ -50,7 +50,9 @@ whatever a new layout or a new sign-off run changes.
    * - ``spef/cuanza_chip_CORNER.spef``
      - parasitics of every routed signal net at the same three corners
    * - ``sdc/cuanza_MODE.sdc``
-     - the constraints of the modes func, shift and bist, as committed
+     - the constraints of the modes func, shift, capture and bist, as
+       committed. Capture is timed only by the project's own fill timing
+       check, not by the sign-off run.
    * - ``pin_list.csv``, ``pin_list.rst``
      - the pad list (section Pins)
    * - ``power_grid/results.txt``
@@ -444,6 +446,5 @@ Not checked
   run's.
 - Scan capture (``test_mode`` high, ``scan_en`` low) is timed only by the
   fill timing check of ``make signoff``, not by the sign-off command (hold
-  +0.057 ns at the fast corner without fill). Its constraints are
-  ``constraints/cuanza_capture.sdc``, which ``make views`` does not copy.
+  +0.057 ns at the fast corner without fill).
 - No order between the ``VDD`` and ``IOVDD`` ramps was analysed.

@@ -48,7 +48,10 @@ timing with fill                       every slack met in the four modes; setup
 strict antenna                         31 rules, 0 markers
 =====================================  ================================================
 
-``make views`` in the same clone then wrote the hand-off views.
+``make views`` in the same clone then wrote the hand-off views: 21 files and
+a manifest that names commit 91c0f91 and the GDS eda508e2... as the file that
+the release run read. After commit 539dc55, which adds the capture-mode
+constraints to the views, the same clone's ``make views`` wrote 22 files.
 
 Release 1.0
 -----------

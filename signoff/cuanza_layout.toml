@@ -1,14 +1,4 @@
 include = "signoff/cuanza.limits.toml"
-name = "cuanza"
-design = "design.json"
-
-[vars]
-layout = "build/pnr/results/ihp-sg13g2/cuanza/base"
-
-[files]
-synth = "build/syn/cuanza_chip.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
 
 # pads
 # the kit's views leave out the pad cells, so each list adds them

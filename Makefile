@@ -4,8 +4,9 @@ CONFIG := signoff/cuanza.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
-.PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff clean
+.PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff signoff-base clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
 .PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-extra views views-pin-list
 
@@ -49,7 +50,7 @@ checks-bad:
 	$(MAKE) -f flow/flow.mk pnr-check-bad-floorplan pnr-check-bad-place PNR_PLACED=$(PLACED_DEF)
 
 # every step runs, so that one failure does not hide the next
-CI_STEPS = test-model bench latency synth equiv ci-place equiv-placed early-place checks-bad
+CI_STEPS = test-model bench eco-bench latency synth equiv ci-place equiv-placed early-place checks-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -81,8 +82,16 @@ SIGNOFF_BUILD = synth signoff-layout
 SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
   signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
 
-# every check runs, but nothing is judged once the build fails
+# the base and then revision 1, each of whose checks runs, but nothing is
+# judged once its build fails
 signoff:
+	@base=0; eco=0; \
+	$(MAKE) --no-print-directory signoff-base || base=1; \
+	$(MAKE) --no-print-directory signoff-eco || eco=1; \
+	echo "signoff: base $$([ $$base = 0 ] && echo passed || echo failed), revision 1 $$([ $$eco = 0 ] && echo passed || echo failed)"; \
+	[ $$base = 0 ] && [ $$eco = 0 ]
+
+signoff-base:
 	@summary=$(SIGNOFF_CHECKS)/summary.txt; \
 	rm -rf $(SIGNOFF_CHECKS); mkdir -p $(SIGNOFF_CHECKS); \
 	built=yes; failed=0; \

@@ -118,7 +118,7 @@ def scan_source(cells, driver, net, scan_in_nets, scan_enable):
 def main():
     parser = argparse.ArgumentParser(description="share of flops on the scan chains of a netlist")
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("--table", type=Path, required=True, help="pattern,reason for every flop left off the chains")
+    parser.add_argument("--table", type=Path, required=True, help="pattern of a flop or of its output net, and the reason, for every flop left off the chains")
     args = parser.parse_args()
 
     cells, driver, loads = read_netlist(args.netlist, output_pins(LIBERTY))
@@ -210,8 +210,9 @@ def main():
     matched = {row["pattern"]: [] for row in rows}
     reason_of = {}
     for name in flops:
+        output = cells[name][1].get("Q") or ""
         for row in rows:
-            if fnmatch.fnmatchcase(name, row["pattern"]):
+            if fnmatch.fnmatchcase(name, row["pattern"]) or fnmatch.fnmatchcase(output, row["pattern"]):
                 matched[row["pattern"]].append(name)
                 reason_of.setdefault(name, row["reason"])
     for row in rows:

@@ -115,6 +115,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest distance to a cluster, um")
+    parser.add_argument("--used", action="store_true",
+                        help="spares wired by a change are listed, and the reach is that of the clusters left whole")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -180,8 +182,21 @@ def main():
     # ties and scan
     untied = []
     chained = []
+    used = {}
     for cluster, members in sorted(clusters.items()):
         for member in members:
+            if args.used and kind_of(components[member]["master"]) != "tie":
+                master = masters[components[member]["master"]]
+                wired = ["%s=%s" % (pin, net_of.get((member, pin)))
+                         for pin, shape in sorted(master["pins"].items())
+                         if shape["use"] not in ("POWER", "GROUND") and shape["direction"] == "INPUT"
+                         and not tied(member, pin)[0]]
+                if wired:
+                    used.setdefault(cluster, []).append("%s %s" % (member, " ".join(wired)))
+                    for pin in ("SCD", "SCE"):
+                        if pin in master["pins"] and not tied(member, pin)[0]:
+                            chained.append("spare flop %s is in a scan chain: %s" % (member, pin))
+                    continue
             master = masters[components[member]["master"]]
             for pin, shape in sorted(master["pins"].items()):
                 if shape["use"] in ("POWER", "GROUND") or shape["direction"] != "INPUT":
@@ -203,6 +218,8 @@ def main():
                     if load_pin == "SCD" or load.startswith(("scan_lockup", "scan_out_gate")):
                         chained.append("spare flop %s is in a scan chain: %s drives %s/%s" % (member, pin, load, load_pin))
     faults += chained + untied
+    for cluster in used:
+        centres.pop(cluster, None)
 
     # distance
     measured = 0
@@ -224,11 +241,19 @@ def main():
             worst = (distance, name, nearest)
         if distance > args.limit:
             over.append((distance, name, nearest))
-    if over:
+    if over and args.used:
+        print("standard cells over %.0f um from the clusters left whole: %d" % (args.limit, len(over)))
+    elif over:
         over.sort(reverse=True)
         faults.append("%d standard cells lie over %.0f um from every cluster, such as %s" % (
             len(over), args.limit, ", ".join("%s (%.1f um)" % (n, d) for d, n, _ in over[:3])))
 
+    if args.used:
+        print("spares used: %d cells in %d clusters" % (sum(len(cells) for cells in used.values()), len(used)))
+        for cluster, cells in sorted(used.items()):
+            for cell in cells:
+                print("  used %s" % cell)
+        print("clusters left whole: %d" % len(centres))
     print("clusters: %d, standard cells measured: %d" % (len(clusters), measured))
     print("worst distance: %.1f um, from %s to %s (limit %.0f um)" % (worst[0], worst[1], worst[2], args.limit))
     print("spare inputs not tied: %d, spare flops in a scan chain: %d" % (len(untied), len({f.split()[2] for f in chained})))

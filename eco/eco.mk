@@ -1,0 +1,135 @@
+# revision 1: a metal-only change on the routed layout of the base
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/revision1.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/cuanza_eco.toml
+
+.PHONY: eco-src eco-synth eco-bench
+
+# patched copy of the sources
+$(ECO_DIR)/src.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_PATCH) design.json scripts/eco_design.py $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+eco-src: $(ECO_DESIGN)
+
+# the patched sources synthesized, as the reference of the change
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_SYN_DIR)/cuanza_chip.v
+
+# testbench, mutants and coverage of the patched copy
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-eco-bench
+
+# the change on the routed base
+# The functions that the new logic takes from the base are found in its final
+# netlist, and the stage starts again when the base or the script changes.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_RESULTS := $(ECO_PNR)/results/ihp-sg13g2/cuanza/base
+ECO_REPORTS := $(ECO_PNR)/reports/ihp-sg13g2/cuanza/base
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) WORK_HOME=$(abspath $(ECO_PNR)) ROUTE_STAGES=1 \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_SYN_DIR))/cuanza_chip.v SDC_FILE=$(PNR_SDC)
+
+.PHONY: eco-layout eco-gds eco-timing
+
+$(ECO_DIR)/layout.inputs: $(PNR_RESULTS)/6_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.v eco/revision1.tcl \
+	  eco/revision1_nets.json scripts/eco_nets.py flow/config.mk
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_DIR)/layout.inputs
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_nets.py $(PNR_RESULTS)/6_final.v eco/revision1_nets.json --lib $(ECO_LIBERTY) \
+	  --tcl $(ECO_RESULTS)/eco_nets.tcl > $(ECO_REPORTS)/eco_functions.txt
+	ECO_INPUT=$(PNR_RESULTS)/6_final.odb ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.tcl \
+	  ECO_OUTPUT_DIR=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  $(ECO_PNR_MAKE) run RUN_SCRIPT=$(abspath eco/revision1.tcl) RUN_LOG_NAME_STEM=eco_revision1
+	cp $(PNR_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/
+
+eco-layout: $(ECO_RESULTS)/6_final.odb
+
+# GDS
+# The cells are merged into the new layout as for the base, and the seal ring
+# and the density fill are drawn again, the fill around the new wires.
+ECO_OBJECTS := $(abspath $(ECO_PNR))/objects/ihp-sg13g2/cuanza/base
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	rm -f $@ $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_2_sealed.gds
+	$(ECO_PNR_MAKE) $(ECO_OBJECTS)/klayout.lyt
+	$(ECO_PNR_MAKE) do-gds-merged
+	die=$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(ECO_RESULTS)/6_final.def); \
+	  keepout=$$(awk '/- PLACEMENT RECT/ { print $$5 / 1000, $$6 / 1000, $$9 / 1000, $$10 / 1000; exit }' $(ECO_RESULTS)/6_final.def); \
+	  set -- $$die; \
+	  $(PNR_KLAYOUT) -r $(PNR_KLAYOUT_DIR)/tech/scripts/sealring.py -rd width=$$(($$3 - $$1)) -rd height=$$(($$4 - $$2)) \
+	    -rd offset_x=$$1 -rd offset_y=$$2 -rd output=$(ECO_RESULTS)/sealring.gds && \
+	  $(PNR_KLAYOUT) -r flow/seal_ring.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd die_area="$$die" \
+	    -rd seal=$(ECO_RESULTS)/sealring.gds -rd output=$(ECO_RESULTS)/6_2_sealed.gds && \
+	  $(PNR_KLAYOUT) -r flow/fill_tiles.py -rd input=$(ECO_RESULTS)/6_2_sealed.gds -rd output=$@ \
+	    -rd keepout="$$keepout" -rd report=$(ECO_REPORTS)/6_fill.rpt
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# sign-off of revision 1
+# The base's checks run on the changed layout, from a sub-make whose layout,
+# configuration and output folders are those of the change. The spare check
+# lists the spares used and measures the reach of the clusters left whole.
+ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_SIGNOFF_CHECKS ?= build/signoff-eco-checks
+ECO_OVERRIDES = PNR_WORK=$(abspath $(ECO_PNR)) CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  SIGNOFF_CHECKS=$(ECO_SIGNOFF_CHECKS) SCAN_TABLE=eco/unscanned.csv
+ECO_BUILD = synth signoff-layout eco-synth eco-gds
+ECO_CHECKS = signoff-run signoff-xcheck signoff-scan signoff-bist eco-spares signoff-decap signoff-density \
+  signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
+
+.PHONY: signoff-eco eco-spares eco-views eco-image
+
+signoff-eco:
+	@summary=$(ECO_SIGNOFF_CHECKS)/summary.txt; \
+	rm -rf $(ECO_SIGNOFF_CHECKS); mkdir -p $(ECO_SIGNOFF_CHECKS); \
+	built=yes; failed=0; \
+	for step in $(ECO_BUILD) $(ECO_CHECKS); do \
+	  if [ $$built = no ]; then echo "not run $$step" >> $$summary; continue; fi; \
+	  echo "=== make $$step (revision 1)"; \
+	  case " $(ECO_BUILD) " in *" $$step "*) overrides="";; *) overrides="$(ECO_OVERRIDES)";; esac; \
+	  if $(MAKE) --no-print-directory $$step $$overrides; then echo "passed  $$step" >> $$summary; \
+	  else \
+	    echo "=== make $$step failed (revision 1)"; echo "failed  $$step" >> $$summary; failed=$$((failed + 1)); \
+	    case " $(ECO_BUILD) " in *" $$step "*) built=no;; esac; \
+	  fi; \
+	done; \
+	cat $$summary; \
+	echo "signoff-eco: $$failed step(s) failed"; \
+	[ $$failed -eq 0 ]
+
+eco-spares:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON) scripts/check_spare_cells.py $(FINAL_DEF) --lef $(PNR_LEFS) --used
+	$(PYTHON) tests/cases/layout/bad_spare_cells.py $(FINAL_DEF) $(SIGNOFF_BAD)/spare_cells.def
+	! $(PYTHON) scripts/check_spare_cells.py $(SIGNOFF_BAD)/spare_cells.def --lef $(PNR_LEFS) --used \
+	  > $(SIGNOFF_BAD)/spare_cells.log
+	grep -q 'spare flop .* is in a scan chain' $(SIGNOFF_BAD)/spare_cells.log
+
+# hand-off views of revision 1
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) VIEWS=build/views-eco VIEWS_WORK=build/views-eco-work
+
+# pictures of the change: its area with close-ups of the spare clusters, and the whole die
+ECO_IMAGES := $(ECO_PNR)/images
+
+eco-image: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_IMAGES)
+	$(PYTHON_EXE) eco/eco_image.py $(ECO_RESULTS)/6_final.def --lef $(PNR_LEFS) --report $(ECO_REPORTS)/eco_nets.txt \
+	  --output $(ECO_IMAGES)/eco_revision1_full.png --die $(ECO_IMAGES)/eco_revision1_die.png
+	convert $(ECO_IMAGES)/eco_revision1_full.png -resize 1200x -colors 64 $(ECO_IMAGES)/eco_revision1.png

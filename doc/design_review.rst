@@ -5,8 +5,7 @@ The plan was reviewed against concrete failing cases before design work
 began, and a second review of the specification found four more. Every case
 below is fixed in the specification. High marks lost or wrong data or a
 missed limit, and medium marks a fault confined to a rarer sequence of
-requests or a margin that would have been too thin. Tests marked planned do
-not exist yet.
+requests or a margin that would have been too thin.
 
 Design review
 -------------
@@ -51,8 +50,11 @@ Design review
        hold mux in front of each output register beside the east pads
        (about 0.8 ns of slack).
      - ``+test=backpressure`` (ready falling after every word, toggling and
-       random, checked word by word). Planned: the slow-corner slack from
-       ``out_ready`` in each run record
+       random, checked word by word), and setup from ``out_ready`` to the
+       output registers at the slow corner: +0.782 ns on the first routed
+       layout (First routed, filled and sealed layout, section Results). On
+       the released layout no setup path has less than +0.339 ns (Whole
+       sign-off runs, section Release 1.0)
    * - L4
      - A BIST start during traffic, or the last March read, accesses a macro
        in the cycle before or after ``A_BIST_EN`` changes. The macro model
@@ -89,10 +91,10 @@ Design review
        a limit of 250 um.
      - high
      - Clusters are placed by a covering computed on the placed rows.
-     - ``scripts/check_spare_cells.py`` after ``flow/spare_cells.tcl``
-       (every cell within 227 um of a cluster in a trial placement, and seen
-       to fail on a broken copy). Planned: both in the flow, on the final
-       design
+     - ``scripts/check_spare_cells.py`` after ``flow/spare_cells.tcl``, in
+       the flow at detailed placement and on the final layout: 54 clusters,
+       every cell within 227.0 um of one, and the broken copy fails (Whole
+       sign-off runs, section Release 1.1)
    * - B3
      - Bank 3 overlaps the north row in x, so the east pair must stand
        between the rows. With a 400 um channel only 93 um are left for both
@@ -101,8 +103,12 @@ Design review
      - medium
      - The channel is narrowed to about 250 um and each gap is 120 um, for a
        stack-up of 2,997 um.
-     - planned: global routing with no overflow and legal pin buffers in the
-       gaps, in the run record
+     - global routing with 0 gcell edges over capacity after the repairs,
+       from one edge after the first pass (Global route overflow, section
+       Runs, layout e). The whole sign-off run on record has no overflow in
+       the table of runs and 0 router violations (Whole sign-off runs,
+       section Release 1.0). No record counts the pin buffers in the gaps
+       on their own
    * - B4
      - The bank read budget left out OCV and took the wire as 1.5 mm. With
        5% OCV and a worst wire of 2.1 mm the margin is about 0.7 ns at a

@@ -9,6 +9,10 @@ the memory BIST. The core clock, the reset and the test pins are also on the
 south side. The function behind these ports is defined bit-exactly in the
 specification.
 
+This description is of revision 1, which adds a ``REVISION`` register and
+the ``OUTPUT_IDLE`` status bit to the base silicon. Revision 1 is a
+metal-only change of release 1.1.
+
 Clocks
 ------
 
@@ -274,11 +278,17 @@ accepted.
      - 15:0
      - 0
      - lines per frame, minus one
+   * - 0x05
+     - ``REVISION``
+     - RO
+     - 15:0
+     - 0x0001
+     - silicon revision
    * - 0x08
      - ``STATUS``
      - RO
-     - 9:0
-     - 0
+     - 10:0
+     - 0x0400
      - state and sticky flags, see below
    * - 0x09
      - ``OVERFLOW_COUNT``
@@ -388,12 +398,51 @@ traffic.
      - ``BIST_REFUSED``
      - sticky
      - a ``BIST_START`` was refused
+   * - 10
+     - ``OUTPUT_IDLE``
+     - level
+     - no word in the output FIFO and none on the bus (``out_valid`` low)
 
 The sticky flags (``BIST_DONE`` among them) and the three 16-bit counts are
 cleared by ``CLEAR_STATUS``, by a soft reset and by ``rst_n``. ``BIST_FAIL``
 is cleared when a ``BIST_START`` is accepted and by ``rst_n``. The 32-bit
 counts are cleared when a ``START`` is accepted, by a soft reset and by
 ``rst_n``.
+
+``FRAME_ACTIVE`` falls as soon as the last word of a frame is in the output
+FIFO. While ``out_ready`` is held low, the end of the frame can wait there
+for any length of time, and a soft reset drops it. Firmware must therefore
+read ``FRAME_ACTIVE`` low and ``OUTPUT_IDLE`` high before it writes a soft
+reset or reconfigures the chip. Both bits come from the same copy, so one
+read that shows both means that the chip holds no word of any frame. Within
+a frame the output FIFO is often empty between words, and ``OUTPUT_IDLE``
+alone does not mark the end of a frame.
+
+A word counts in the output FIFO from the edge that writes it there until
+the edge after it moves, when the FIFO frees its entry. ``OUTPUT_IDLE``
+stays low while a word passes from the FIFO to the bus, and rises one
+``clk`` cycle after the edge at which the last word moves. The status
+copy takes it at the next edge, 2 ``clk`` cycles after the move, and a read
+returns it as it stood 1 to 3 ``clk`` cycles after ``spi_cs_n`` fell, like
+the other bits. If no word follows, a read whose ``spi_cs_n`` falls after
+the edge at which the last word moved returns 1.
+
+Revisions
+~~~~~~~~~
+
+The base silicon (release 1.x) has neither ``REVISION`` nor ``OUTPUT_IDLE``.
+Address 0x05 is unused there and reads 0, so software tells the two apart by
+reading it:
+
+============  =====================  =====================
+silicon       ``REVISION`` (0x05)    ``STATUS`` bit 10
+============  =====================  =====================
+base          0x0000                 0
+revision 1    0x0001                 ``OUTPUT_IDLE``
+============  =====================  =====================
+
+Everything else in this description applies to both, with ``STATUS``
+resetting to 0 in the base.
 
 Memory BIST
 -----------
@@ -526,6 +575,26 @@ cleanly.
    * - ``out_ready`` falling at any word
      - The word waits with ``out_data`` held and moves exactly once, at the
        first edge where ``out_ready`` is high again.
+   * - A word written into the output FIFO at the edge that frees the word
+       before it, one cycle after that word moved
+     - ``OUTPUT_IDLE`` stays low. Written one edge later, the word finds the
+       FIFO empty, the bit is high for one ``clk`` cycle and the copy can
+       show it. A word clears the bit at the edge that writes it, before the
+       word reaches the bus.
+   * - Soft reset clearing the core at the edge at which a word would move
+       from the output FIFO onto the bus
+     - The word is dropped and ``out_valid`` stays low. The FIFO is empty
+       from that edge, where ``OUTPUT_IDLE`` rises, and the copy takes the
+       bit one edge later. A read whose ``spi_cs_n`` falls at least 100 ns
+       after the 24th rising edge of the ``SOFT_RESET`` write returns 1.
+   * - Soft reset while a word is on the bus
+     - The word moves if ``out_ready`` is high at the edge at which the soft
+       reset clears the core, and is withdrawn otherwise. ``OUTPUT_IDLE``
+       behaves as in the row above.
+   * - ``rst_n`` low, whether or not a word is moving
+     - ``out_valid`` falls and the output FIFO empties as soon as ``rst_n``
+       is low, without waiting for an edge, and the copy of ``OUTPUT_IDLE``
+       resets to idle. The bit reads 1 from the first read after ``rst_n``.
    * - Samples before ``TABLE_READY``, and after it before one with
        ``in_first``
      - Discarded, counted in ``DISCARD_COUNT``, ``DISCARDED`` set.

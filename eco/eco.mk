@@ -34,6 +34,8 @@ eco-bench: eco-src
 # the change on the routed base
 # The functions that the new logic takes from the base are found in its final
 # netlist, and the stage starts again when the base or the script changes.
+ECO_BASE := build/pnr/results/ihp-sg13g2/cuanza/base
+ECO_BASE_REPORTS := build/pnr/reports/ihp-sg13g2/cuanza/base
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_RESULTS := $(ECO_PNR)/results/ihp-sg13g2/cuanza/base
 ECO_REPORTS := $(ECO_PNR)/reports/ihp-sg13g2/cuanza/base
@@ -42,21 +44,21 @@ ECO_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) WORK_HOME=$(abspath $(ECO_PNR)) ROUTE_STAGES=1 \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_SYN_DIR))/cuanza_chip.v SDC_FILE=$(PNR_SDC)
 
-.PHONY: eco-layout eco-gds eco-timing
+.PHONY: eco-layout eco-gds
 
-$(ECO_DIR)/layout.inputs: $(PNR_RESULTS)/6_final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.v eco/revision1.tcl \
+$(ECO_DIR)/layout.inputs: $(ECO_BASE)/6_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.v eco/revision1.tcl \
 	  eco/revision1_nets.json scripts/eco_nets.py flow/config.mk
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_DIR)/layout.inputs
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(PYTHON) scripts/eco_nets.py $(PNR_RESULTS)/6_final.v eco/revision1_nets.json --lib $(ECO_LIBERTY) \
+	$(PYTHON) scripts/eco_nets.py $(ECO_BASE)/6_final.v eco/revision1_nets.json --lib $(ECO_LIBERTY) \
 	  --tcl $(ECO_RESULTS)/eco_nets.tcl > $(ECO_REPORTS)/eco_functions.txt
-	ECO_INPUT=$(PNR_RESULTS)/6_final.odb ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.tcl \
+	ECO_INPUT=$(abspath $(ECO_BASE))/6_final.odb ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.tcl \
 	  ECO_OUTPUT_DIR=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  $(ECO_PNR_MAKE) run RUN_SCRIPT=$(abspath eco/revision1.tcl) RUN_LOG_NAME_STEM=eco_revision1
-	cp $(PNR_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/
+	cp $(ECO_BASE_REPORTS)/scan_chains.tsv $(ECO_REPORTS)/
 
 eco-layout: $(ECO_RESULTS)/6_final.odb
 

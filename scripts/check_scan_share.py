@@ -238,7 +238,7 @@ def main():
     print(f"clock gates: {len(gates)}, with their test enable on test_mode: "
           f"{sum(cells[name][1].get('SCE') in test_enable for name in gates)}")
     for row in rows:
-        count = sum(name in left_off for name in matched[row["pattern"]])
+        count = sum(name in left_off and reason_of[name] == row["reason"] for name in matched[row["pattern"]])
         print(f"left off by {row['pattern']}: {count} ({row['reason']})")
     for name in sorted(left_off):
         print(f"flop {name} left off: {reason_of.get(name, 'no listed reason')}")

@@ -14,3 +14,18 @@ cuanza,setup_slack_ns,0.339483
 cuanza,synth_cells,30176
 cuanza,timed_endpoints,49409
 cuanza,wire_length_um,3.05494e+06
+cuanza-eco,bench_conflict_free_stalls,0
+cuanza-eco,bench_sustained_rate,0.9998
+cuanza-eco,cell_area_um2,627726
+cuanza-eco,core_area_um2,8.99118e+06
+cuanza-eco,die_area_um2,1.35424e+07
+cuanza-eco,excepted_endpoints,886
+cuanza-eco,exceptions,15
+cuanza-eco,hold_slack_ns,0.047427
+cuanza-eco,max_delays_ns,65
+cuanza-eco,period_ns,11.764
+cuanza-eco,power_mw,131.88
+cuanza-eco,setup_slack_ns,0.339485
+cuanza-eco,synth_cells,30279
+cuanza-eco,timed_endpoints,49415
+cuanza-eco,wire_length_um,3.06011e+06

@@ -95,7 +95,7 @@ ECO_BUILD = synth signoff-layout eco-synth eco-gds
 ECO_CHECKS = signoff-run signoff-xcheck signoff-scan signoff-bist eco-spares signoff-decap signoff-density \
   signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
 
-.PHONY: signoff-eco eco-spares eco-views eco-image
+.PHONY: signoff-eco eco-spares eco-views eco-image eco-paths
 
 signoff-eco:
 	@summary=$(ECO_SIGNOFF_CHECKS)/summary.txt; \
@@ -135,3 +135,29 @@ eco-image: $(ECO_RESULTS)/6_final.odb
 	$(PYTHON_EXE) eco/eco_image.py $(ECO_RESULTS)/6_final.def --lef $(PNR_LEFS) --report $(ECO_REPORTS)/eco_nets.txt \
 	  --output $(ECO_IMAGES)/eco_revision1_full.png --die $(ECO_IMAGES)/eco_revision1_die.png
 	convert $(ECO_IMAGES)/eco_revision1_full.png -resize 1200x -colors 64 $(ECO_IMAGES)/eco_revision1.png
+
+# slack at the registers that the change feeds, on the wires that the fill
+# timing check extracted without fill
+ECO_PATHS_CHECKS ?= $(ECO_SIGNOFF_CHECKS)
+ECO_KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ECO_PATHS_LIBS_slow = $(ECO_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(ECO_KIT_LIB)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(ECO_KIT_LIB)/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib
+ECO_PATHS_LIBS_fast = $(ECO_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(ECO_KIT_LIB)/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(ECO_KIT_LIB)/RM_IHPSG13_1P_1024x16_c2_bm_bist_fast_1p32V_m55C.lib
+
+define eco_paths
+	PATHS_LIBS="$(ECO_PATHS_LIBS_$(1))" PATHS_ODB=$(ECO_RESULTS)/6_final.odb PATHS_CORNER=$(1) \
+	  PATHS_SDC=constraints/cuanza_func.sdc PATHS_SPEF=$(ECO_PATHS_CHECKS)/fill_timing/nofill_$(1).spef \
+	  PATHS_REPORT=$(ECO_REPORTS)/eco_paths_$(1).txt \
+	  $(PNR) -no_init -threads 1 -exit eco/eco_paths.tcl > $(ECO_REPORTS)/eco_paths_$(1).log 2>&1 \
+	  || (tail -20 $(ECO_REPORTS)/eco_paths_$(1).log; exit 1)
+	cat $(ECO_REPORTS)/eco_paths_$(1).txt
+endef
+
+eco-paths:
+	$(call eco_paths,slow)
+	$(call eco_paths,fast)

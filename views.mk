@@ -31,9 +31,11 @@ views: $(VIEWS)/manifest.txt
 
 # The manifest fails unless the GDS copy and the DEF are the files that the
 # sign-off run read, and unless the committed pin list is the one built here.
-$(VIEWS)/manifest.txt: $(VIEWS_FILES) $(SIGNOFF_REPORT) doc/pin_list.rst scripts/views_manifest.py
-	@cmp -s doc/pin_list.rst $(VIEWS)/pin_list.rst || \
-	  (echo "doc/pin_list.rst is not the pin list of the final DEF: make views-pin-list, then commit it"; exit 1)
+VIEWS_PIN_DOC ?= doc/pin_list.rst
+
+$(VIEWS)/manifest.txt: $(VIEWS_FILES) $(SIGNOFF_REPORT) $(VIEWS_PIN_DOC) scripts/views_manifest.py
+	@cmp -s $(VIEWS_PIN_DOC) $(VIEWS)/pin_list.rst || \
+	  (echo "$(VIEWS_PIN_DOC) is not the pin list of the final DEF: make views-pin-list, then commit it"; exit 1)
 	$(PYTHON) scripts/views_manifest.py $(VIEWS) --files $(VIEWS_FILES) --report $(SIGNOFF_REPORT) \
 	  --gds $(PNR_FINAL_GDS) $(VIEWS_GDS) --def $(VIEWS_DEF) --out $@
 

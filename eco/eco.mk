@@ -93,9 +93,9 @@ ECO_OVERRIDES = PNR_WORK=$(abspath $(ECO_PNR)) CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=
   SIGNOFF_CHECKS=$(ECO_SIGNOFF_CHECKS) SCAN_TABLE=eco/unscanned.csv
 ECO_BUILD = synth signoff-layout eco-synth eco-gds
 ECO_CHECKS = signoff-run signoff-xcheck signoff-scan signoff-bist eco-spares signoff-decap signoff-density \
-  signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
+  signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna eco-base-layers
 
-.PHONY: signoff-eco eco-spares eco-views eco-image eco-paths
+.PHONY: signoff-eco eco-spares eco-views eco-image eco-paths eco-base-layers
 
 signoff-eco:
 	@summary=$(ECO_SIGNOFF_CHECKS)/summary.txt; \
@@ -124,8 +124,17 @@ eco-spares:
 	grep -q 'spare flop .* is in a scan chain' $(SIGNOFF_BAD)/spare_cells.log
 
 # hand-off views of revision 1
+# The change keeps every pin, so its pin list is the committed one but for the
+# DEF that it names.
+ECO_PIN_DOC := $(ECO_DIR)/pin_list.rst
+
 eco-views:
-	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) VIEWS=build/views-eco VIEWS_WORK=build/views-eco-work
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) -c 'import sys; text = open("doc/pin_list.rst").read(); \
+	  sys.stdout.write(text.replace("(``build/pnr/results/ihp-sg13g2/cuanza/base/6_final.def``) when ``make views``\nruns.", \
+	  "(``build/eco/pnr/results/ihp-sg13g2/cuanza/base/6_final.def``) when ``make\nviews`` runs."))' > $(ECO_PIN_DOC)
+	$(MAKE) --no-print-directory views $(ECO_OVERRIDES) VIEWS=build/views-eco VIEWS_WORK=build/views-eco-work \
+	  VIEWS_PIN_DOC=$(ECO_PIN_DOC)
 
 # pictures of the change: its area with close-ups of the spare clusters, and the whole die
 ECO_IMAGES := $(ECO_PNR)/images
@@ -161,3 +170,15 @@ endef
 eco-paths:
 	$(call eco_paths,slow)
 	$(call eco_paths,fast)
+
+# layers below Metal1, fill included, against the base's GDS
+eco-base-layers:
+	@mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON_EXE) scripts/compare_base_layers.py $(ECO_BASE)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  > $(SIGNOFF_CHECKS)/base_layers.log 2>&1 || (cat $(SIGNOFF_CHECKS)/base_layers.log; exit 1)
+	tail -1 $(SIGNOFF_CHECKS)/base_layers.log
+	$(PYTHON_EXE) tests/cases/layout/bad_base_layers.py $(ECO_RESULTS)/6_final.gds $(SIGNOFF_BAD)/base_layers.gds
+	! $(PYTHON_EXE) scripts/compare_base_layers.py --stop $(ECO_BASE)/6_final.gds $(SIGNOFF_BAD)/base_layers.gds \
+	  > $(SIGNOFF_BAD)/base_layers.log 2>&1
+	grep -q '^FAIL   1/0 ' $(SIGNOFF_BAD)/base_layers.log
+	rm -f $(SIGNOFF_BAD)/base_layers.gds

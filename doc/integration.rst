@@ -9,6 +9,19 @@ function, the ports and the registers are defined in the Cuanza-HLC
 specification and the Cuanza-HLC interface description. These notes give what
 is needed to place, supply, clock and test the chip.
 
+Release 2.0 is revision 1, a metal-only change of release 1.1 that adds the
+``REVISION`` register and the ``OUTPUT_IDLE`` status bit (Cuanza-HLC
+interface description, section Revisions). It keeps every pad, pin, cell and
+placement of release 1.1, and the layers below Metal1 with their fill, so a
+wafer whose base layers were made for release 1.1 takes revision 1 from the
+Metal1 mask up. Its GDS has the SHA-256 84e43455...
+(``84e434556ed68ccbd9b23be129c3092f9d1bc35432414a66e0d106b4c4d3a180``).
+``make eco-views`` writes its views into ``build/views-eco``, in the same
+form as those below. The pin list, the timing at the pins, the board load,
+scan and BIST procedures and the power figures below hold for both releases
+to within 1 ps and 0.2 mW, and firmware tells them apart by reading
+``REVISION``.
+
 Release 1.1 is commit 91c0f91, with the GDS of release 1.0 (commit 38bc1aa)
 unchanged. Its release run and the whole sign-off run on record, on the same
 layout, end SIGNOFF PASS, and the sign-off command's DRC with the PDK's extra

@@ -38,3 +38,6 @@ shift_mode via stacks with shift cells kept,detailed route signoff,0.339,,0.047,
 signoff_run whole run on record,whole signoff,0.339,0.000,0.047,0,0,627726
 signoff_run extra rules on the released GDS,drc with extra rules,,,,,0,
 strict_antenna on the released GDS,strict antenna,,,,,0,
+eco_revision1 metal change on the routed base,metal ECO,,,,,0,
+eco_revision1 whole run on record,whole signoff,0.339,0.000,0.047,0,0,627726
+eco_revision1 release run on a clean checkout,whole signoff,0.339,0.000,0.047,0,0,627726

@@ -95,7 +95,7 @@ ECO_BUILD = synth signoff-layout eco-synth eco-gds
 ECO_CHECKS = signoff-run signoff-xcheck signoff-scan signoff-bist eco-spares signoff-decap signoff-density \
   signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna eco-base-layers
 
-.PHONY: signoff-eco eco-spares eco-views eco-image eco-paths eco-base-layers
+.PHONY: signoff-eco eco-spares eco-views eco-image eco-paths eco-base-layers eco-extra
 
 signoff-eco:
 	@summary=$(ECO_SIGNOFF_CHECKS)/summary.txt; \
@@ -182,3 +182,13 @@ eco-base-layers:
 	  > $(SIGNOFF_BAD)/base_layers.log 2>&1
 	grep -q '^FAIL   1/0 ' $(SIGNOFF_BAD)/base_layers.log
 	rm -f $(SIGNOFF_BAD)/base_layers.gds
+
+# the kit's extra DRC rules on revision 1's GDS, in a run of its own as for the
+# base (make signoff-extra); its marker list is compared with the base's run
+ECO_EXTRA_OUT ?= build/signoff-eco-extra
+
+eco-extra: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/cuanza_eco_extra.toml --only drc -j $(SIGNOFF_CORES) -D layout=$(ECO_RESULTS) \
+	  --out $(ECO_EXTRA_OUT) 2>&1 | tee $(ECO_EXTRA_OUT).log
+	tail -1 $(ECO_EXTRA_OUT).log | grep -q '^SIGNOFF PARTIAL'
+	grep -q '^PASS  drc' $(ECO_EXTRA_OUT).log

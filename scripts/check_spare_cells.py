@@ -218,6 +218,7 @@ def main():
                     if load_pin == "SCD" or load.startswith(("scan_lockup", "scan_out_gate")):
                         chained.append("spare flop %s is in a scan chain: %s drives %s/%s" % (member, pin, load, load_pin))
     faults += chained + untied
+    all_centres = dict(centres)
     for cluster in used:
         centres.pop(cluster, None)
 
@@ -243,6 +244,22 @@ def main():
             over.append((distance, name, nearest))
     if over and args.used:
         print("standard cells over %.0f um from the clusters left whole: %d" % (args.limit, len(over)))
+
+        # where they lie, by the nearest cluster of all and by unit
+        served = {}
+        units = {}
+        for distance, name, _ in over:
+            x, y = centre(components[name], masters, dbu)
+            nearest = min(all_centres, key=lambda c: math.hypot(x - all_centres[c][0], y - all_centres[c][1]))
+            served[nearest] = served.get(nearest, 0) + 1
+            unit = re.match(r"u_core\.(u_\w+)", name)
+            unit = unit.group(1) if unit else "unnamed repair and clock cells"
+            units[unit] = units.get(unit, 0) + 1
+        for cluster, count in sorted(served.items(), key=lambda item: -item[1]):
+            print("  %d of them lie nearest cluster %s (%s), at (%.0f, %.0f) um" % (
+                count, cluster, "used" if cluster in used else "whole", all_centres[cluster][0], all_centres[cluster][1]))
+        for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+            print("  %d of them belong to %s" % (count, unit))
     elif over:
         over.sort(reverse=True)
         faults.append("%d standard cells lie over %.0f um from every cluster, such as %s" % (
@@ -253,6 +270,10 @@ def main():
         for cluster, cells in sorted(used.items()):
             for cell in cells:
                 print("  used %s" % cell)
+        taken = {cell.split()[0] for cells in used.values() for cell in cells}
+        for cluster in sorted(used):
+            left = sorted(m for m in clusters[cluster] if m not in taken and "_tie_" not in m)
+            print("  left in %s: %d cells, %s" % (cluster, len(left), " ".join(left)))
         print("clusters left whole: %d" % len(centres))
     print("clusters: %d, standard cells measured: %d" % (len(clusters), measured))
     print("worst distance: %.1f um, from %s to %s (limit %.0f um)" % (worst[0], worst[1], worst[2], args.limit))

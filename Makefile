@@ -5,6 +5,7 @@ CONFIG := signoff/cuanza.toml
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include grade100/grade100.mk
 
 .PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff signoff-base clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
@@ -50,7 +51,8 @@ checks-bad:
 	$(MAKE) -f flow/flow.mk pnr-check-bad-floorplan pnr-check-bad-place PNR_PLACED=$(PLACED_DEF)
 
 # every step runs, so that one failure does not hide the next
-CI_STEPS = test-model bench eco-bench latency synth equiv ci-place equiv-placed early-place checks-bad
+CI_STEPS = test-model bench eco-bench grade100-bench latency synth equiv ci-place equiv-placed early-place checks-bad \
+  grade100-equiv grade100-place grade100-equiv-placed grade100-early-place
 
 ci:
 	@passed=0; failed=0; \

@@ -11,6 +11,8 @@ VIEWS_ODB = $(PNR_RESULTS)/6_final.odb
 VIEWS_DEF = $(PNR_RESULTS)/6_final.def
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift capture bist
+VIEWS_SDC_PREFIX ?= cuanza_
+views_sdc = $(or $(VIEWS_SDC_$(1)),$(VIEWS_SDC_PREFIX)$(1))
 
 VIEWS_GDS = $(VIEWS)/cuanza_chip.gds
 VIEWS_LEF = $(VIEWS)/cuanza_chip.lef
@@ -19,7 +21,7 @@ VIEWS_PHYSICAL_NETLIST = $(VIEWS)/netlist/cuanza_chip_physical.v
 VIEWS_FULL_NETLIST = $(VIEWS_WORK)/cuanza_chip_full.v
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lib/cuanza_chip_$(corner).lib)
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spef/cuanza_chip_$(corner).spef)
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS)/sdc/cuanza_$(mode).sdc)
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS)/sdc/$(call views_sdc,$(mode)).sdc)
 VIEWS_PINS = $(VIEWS)/pin_list.csv $(VIEWS)/pin_list.rst
 VIEWS_GRID = $(VIEWS)/power_grid/results.txt $(VIEWS)/power_grid/current_density.log
 VIEWS_MONITOR = $(VIEWS)/monitor_corner.txt
@@ -79,7 +81,7 @@ VIEWS_CAPACITANCE_slow_1p08V_125C = 1.12
 VIEWS_CAPACITANCE_typ_1p20V_25C = 1
 VIEWS_CAPACITANCE_fast_1p32V_m40C = 0.88
 
-$(VIEWS_MODEL_SDC): constraints/cuanza_func.sdc
+$(VIEWS_MODEL_SDC): constraints/$(call views_sdc,func).sdc
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 

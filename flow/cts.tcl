@@ -129,9 +129,37 @@ while { [dict get $arrivals advance] < $target } {
 }
 set register_net [[lindex $register_inputs 0] getNet]
 
+# net of the delay chain after its first count cells
+proc chain_net { count cells first last } {
+  if { $count <= 0 } {
+    return $first
+  }
+  if { $count >= [llength $cells] } {
+    return $last
+  }
+  set cell [get_full_name [get_cells [lindex $cells [expr { $count - 1 }]]]]
+  return [[[[ord::get_db_block] findInst $cell] findITerm X] getNet]
+}
+
+# test clock tap
+# With TEST_CLOCK_TAP set, the test clock branch leaves the delay chain after
+# that many cells, so that in shift mode the input and spi domains follow the
+# register tree, which a larger bank clock advance holds back further.
+if { [info exists ::env(TEST_CLOCK_TAP)] } {
+  [$test_root findITerm A] disconnect
+  [$test_root findITerm A] connect [chain_net $::env(TEST_CLOCK_TAP) $delay_cells $root_net $register_net]
+  puts "test clock taken after $::env(TEST_CLOCK_TAP) of [llength $delay_cells] delay cells"
+}
+
 # forwarded clock
 # out_clk leaves from the root of the register tree, so that it is never later
-# than the output registers' clock and keeps margin for out_ready.
+# than the output registers' clock and keeps margin for out_ready. With
+# FORWARD_CLOCK_TAP it leaves the delay chain after that many cells instead.
+set forward_source $register_net
+if { [info exists ::env(FORWARD_CLOCK_TAP)] } {
+  set forward_source [chain_net $::env(FORWARD_CLOCK_TAP) $delay_cells $root_net $register_net]
+  puts "forwarded clock taken after $::env(FORWARD_CLOCK_TAP) of [llength $delay_cells] delay cells"
+}
 set forward_pin [pad_pin $block out_clk c2p]
 $forward_pin disconnect
 set forward_net [odb::dbNet_create $block out_clock]
@@ -139,7 +167,7 @@ $forward_net setSigType CLOCK
 set forward_root [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] out_clock_root]
 $forward_root setLocation $root_x [expr { $root_y + 14 * $row_height }]
 $forward_root setPlacementStatus PLACED
-[$forward_root findITerm A] connect $register_net
+[$forward_root findITerm A] connect $forward_source
 [$forward_root findITerm X] connect $forward_net
 $forward_pin connect $forward_net
 global_connect
@@ -166,9 +194,30 @@ dict for {net pins} $capture_leaves {
 puts "capture clock cells: [llength $capture_cells] for [llength [get_pins $::env(CAPTURE_CLOCK_PINS)]] registers"
 detailed_placement
 
+# useful skew
+# Registers named in SKEW_CLOCK_PINS take their clock later, behind a delay
+# cell and a buffer on each of their leaves, where their fan-out has the time
+# that their fan-in lacks.
+set skew_cells {}
+if { [info exists ::env(SKEW_CLOCK_PINS)] } {
+  set skew_leaves [dict create]
+  foreach pin [get_pins $::env(SKEW_CLOCK_PINS)] {
+    dict lappend skew_leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  dict for {net pins} $skew_leaves {
+    set driver [insert_buffer -buffer_cell $::env(SKEW_BUFFER_CELL) -load_pins $pins \
+      -buffer_name skew_buffer -net_name skew_buffer]
+    set driver_input [get_pins -of_objects [get_cells $driver] -filter "direction == input"]
+    lappend skew_cells $driver [insert_buffer -buffer_cell $::env(SKEW_DELAY_CELL) \
+      -load_pins [get_full_name $driver_input] -buffer_name skew_delay -net_name skew_delay]
+  }
+  puts "useful skew cells: [llength $skew_cells] for [llength [get_pins $::env(SKEW_CLOCK_PINS)]] registers"
+  detailed_placement
+}
+
 # The repairs below must keep the branches and the delay as they are.
 set fixed [expr { [fix_branch $bank_root] + [fix_branch $forward_root] + [fix_branch $test_root] }]
-foreach inst [concat $delay_cells $capture_cells] {
+foreach inst [concat $delay_cells $capture_cells $skew_cells] {
   set_dont_touch $inst
   incr fixed
 }

@@ -14,6 +14,7 @@ FILL_TIMING_GDS ?= $(FILL_TIMING_LAYOUT)/6_final.gds
 FILL_TIMING_DEF ?= $(FILL_TIMING_LAYOUT)/6_final.def
 FILL_TIMING_DIR ?= $(FILL_TIMING_REPO_DIR)/build/fill_timing
 FILL_TIMING_MODES ?= func shift capture bist
+FILL_TIMING_SDC_PREFIX ?= $(FILL_TIMING_REPO_DIR)/constraints/cuanza_
 FILL_TIMING_CORNERS ?= slow fast
 FILL_TIMING_UNITS ?= 1000
 
@@ -36,8 +37,14 @@ FILL_TIMING_LIBS_fast = $(FILL_TIMING_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.li
   $(FILL_TIMING_KIT_LIB)/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(FILL_TIMING_KIT_LIB)/RM_IHPSG13_1P_1024x16_c2_bm_bist_fast_1p32V_m55C.lib
 
+# constraints by mode
+# FILL_TIMING_SDC_<mode> names a mode's own file, else the prefix names it.
+# Every file of the prefix is an input, because one mode's file may source another.
+fill_timing_sdc = $(or $(FILL_TIMING_SDC_$(1)),$(FILL_TIMING_SDC_PREFIX)$(1).sdc)
+
 FILL_TIMING_SCRIPT = $(FILL_TIMING_FLOW_DIR)/fill_timing.tcl
-FILL_TIMING_INPUTS = $(FILL_TIMING_ODB) $(FILL_TIMING_SCRIPT) $(wildcard $(FILL_TIMING_REPO_DIR)/constraints/cuanza_*.sdc)
+FILL_TIMING_INPUTS = $(FILL_TIMING_ODB) $(FILL_TIMING_SCRIPT) $(wildcard $(FILL_TIMING_SDC_PREFIX)*.sdc) \
+  $(foreach mode,$(FILL_TIMING_MODES),$(FILL_TIMING_SDC_$(mode)))
 FILL_TIMING_RUN = $(PNR) -no_init -threads 1 -exit $(FILL_TIMING_SCRIPT)
 FILL_TIMING_REPORT = $(PYTHON) $(FILL_TIMING_REPO_DIR)/scripts/fill_timing_report.py \
   --scales "$(FILL_TIMING_CAP_SCALES)" --corners "$(FILL_TIMING_CORNERS)"
@@ -58,7 +65,7 @@ endef
 # folder, mode, corner, state
 define fill_timing_time
 	FILL_TIMING_STEP=time FILL_TIMING_LIBS="$(FILL_TIMING_LIBS_$(3))" \
-	  FILL_TIMING_SDC=$(FILL_TIMING_REPO_DIR)/constraints/cuanza_$(2).sdc FILL_TIMING_SPEF=$(1)/$(4)_$(3).spef \
+	  FILL_TIMING_SDC=$(call fill_timing_sdc,$(2)) FILL_TIMING_SPEF=$(1)/$(4)_$(3).spef \
 	  FILL_TIMING_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(FILL_TIMING_RUN) > $(1)/$(2)_$(3)_$(4).log 2>&1 \
 	  || (tail -20 $(1)/$(2)_$(3)_$(4).log; exit 1)
 endef

@@ -7,12 +7,17 @@ PNR_THREADS ?= 8
 PNR_WORK ?= $(PNR_REPO_DIR)/build/pnr
 PNR_NETLIST ?= $(PNR_REPO_DIR)/build/syn/cuanza_chip.v
 PNR_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_func.sdc
+PNR_CONFIG ?= $(PNR_FLOW_DIR)/config.mk
+PNR_SDC_PREFIX ?= $(PNR_REPO_DIR)/constraints/cuanza_
 PNR_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/cuanza/base
 PNR_IMAGES = $(PNR_WORK)/images
 
+# settings files for the stamps, the configuration and every file it includes
+PNR_CONFIG_FILES ?= $(PNR_CONFIG)
+
 # The netlist and constraints are copied in here, and the flow is told to take
 # the copies as they are. Otherwise it would redo every stage on each call.
-PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk \
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_CONFIG) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) WORK_HOME=$(PNR_WORK) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
@@ -22,7 +27,7 @@ PNR_KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PNR_LEFS = $(PNR_KIT_LEF)/sg13g2_tech.lef $(PNR_KIT_LEF)/sg13g2_stdcell.lef $(PNR_KIT_LEF)/sg13g2_io.lef \
   $(PNR_KIT_LEF)/bondpad_70x70.lef $(PNR_KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
   $(PNR_KIT_LEF)/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
-check_floorplan = python3 $(PNR_REPO_DIR)/scripts/check_floorplan.py $(1) --settings $(PNR_FLOW_DIR)/config.mk --lef $(PNR_LEFS)
+check_floorplan = python3 $(PNR_REPO_DIR)/scripts/check_floorplan.py $(1) --settings $(PNR_CONFIG) --lef $(PNR_LEFS)
 check_topmetal2 = python3 $(PNR_REPO_DIR)/scripts/check_topmetal2_spacing.py $(1) --lef $(PNR_LEFS)
 check_spares = python3 $(PNR_REPO_DIR)/scripts/check_spare_cells.py $(1) --lef $(PNR_LEFS)
 
@@ -39,7 +44,7 @@ define pnr_image
 endef
 
 $(PNR_WORK)/inputs.stamp: FORCE
-	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOW_DIR)/config.mk
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG_FILES)
 
 $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc &: $(PNR_WORK)/inputs.stamp
 	mkdir -p $(PNR_RESULTS)
@@ -156,7 +161,7 @@ pnr-cts: $(PNR_INPUTS) $(PNR_LATE_INPUTS)
 PNR_SHIFT_SDC ?= $(PNR_REPO_DIR)/constraints/cuanza_shift.sdc
 
 $(PNR_WORK)/shift_hold.stamp: FORCE
-	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_FLOW_DIR)/shift_hold.tcl $(PNR_FLOW_DIR)/scan_reorder.tcl $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_FLOW_DIR)/shift_hold.tcl $(PNR_FLOW_DIR)/scan_reorder.tcl $(PNR_SHIFT_SDC) $(PNR_CONFIG_FILES)
 
 $(PNR_RESULTS)/4_2_shift_hold.odb: $(PNR_RESULTS)/4_1_cts.odb $(PNR_WORK)/shift_hold.stamp
 	SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/shift_hold.tcl \
@@ -179,22 +184,24 @@ pnr-route: pnr-grt
 # changed it.
 PNR_ECO_MODES ?= shift func
 PNR_ECO_CORNERS ?= fast
+PNR_ECO_HOLD_TARGET ?= 0
+PNR_ECO_HOLD_MARGIN ?= 0.05
 PNR_ECO_SCRIPT = $(PNR_REPO_DIR)/tools/routed_eco.tcl
 PNR_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/cuanza/base
 
 $(PNR_WORK)/routed_eco.stamp: FORCE
-	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_REPO_DIR)/constraints/cuanza_func.sdc \
-	  $(PNR_SHIFT_SDC) $(PNR_FLOW_DIR)/config.mk
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_SDC_PREFIX)func.sdc \
+	  $(PNR_SHIFT_SDC) $(PNR_CONFIG_FILES)
 
 $(PNR_RESULTS)/5_2_eco.done: $(PNR_RESULTS)/5_2_route.odb $(PNR_WORK)/routed_eco.stamp
 	rm -f $@ $(PNR_RESULTS)/5_2_eco_*.odb
 	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_eco_in.odb
 	set -e; for mode in $(PNR_ECO_MODES); do for corner in $(PNR_ECO_CORNERS); do \
 	  ECO_INPUT=$(PNR_RESULTS)/5_2_eco_in.odb ECO_OUTPUT=$(PNR_RESULTS)/5_2_eco_out.odb \
-	  ECO_SDC=$(PNR_REPO_DIR)/constraints/cuanza_$$mode.sdc ECO_MODE="$$mode, $$corner corner" \
+	  ECO_SDC=$(PNR_SDC_PREFIX)$$mode.sdc ECO_MODE="$$mode, $$corner corner" \
 	  ECO_REPORT=$(PNR_REPORTS)/5_2_eco_$${mode}_$$corner.rpt ECO_SPEF=$(PNR_RESULTS)/5_2_eco_$$corner.spef \
 	  ECO_CAP_SCALE=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac) \
-	  ECO_HOLD_TARGET=0 ECO_HOLD_MARGIN=0.05 \
+	  ECO_HOLD_TARGET=$(PNR_ECO_HOLD_TARGET) ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN) \
 	    $(PNR_LATE_MAKE) run CORNERS=$$corner RUN_SCRIPT=$(PNR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner; \
 	  if [ -f $(PNR_RESULTS)/5_2_eco_out.odb ]; then mv $(PNR_RESULTS)/5_2_eco_out.odb $(PNR_RESULTS)/5_2_eco_in.odb; \
 	    touch $(PNR_RESULTS)/5_2_eco_changed; fi; \

@@ -88,6 +88,39 @@ proc reorder_clock_path { iterm } {
   return $path
 }
 
+# A lockup latch takes the clock of the run's last flop. Where that leaf
+# already drives as many pins as a clock net may, it takes the leaf of the
+# run whose driver lies nearest the latch and has room.
+proc reorder_gate_net { last units latch } {
+  set limit 8
+  set gate_net [[$last findITerm CLK] getNet]
+  if { [llength [$gate_net getITerms]] <= $limit } {
+    return $gate_net
+  }
+  set best NULL
+  set best_distance 0
+  set latch_center [reorder_center $latch]
+  foreach flop [concat {*}$units] {
+    set net [[$flop findITerm CLK] getNet]
+    if { [llength [$net getITerms]] > $limit } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set distance [reorder_distance [reorder_center [$iterm getInst]] $latch_center]
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if { $best == "NULL" } {
+    return $gate_net
+  }
+  return $best
+}
+
 proc reorder_center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -254,7 +287,7 @@ foreach ports $chain_ports {
       [$end_inst findITerm D] disconnect
       [$end_inst findITerm D] connect $previous_net
       [$end_inst findITerm GATE_N] disconnect
-      [$end_inst findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+      [$end_inst findITerm GATE_N] connect [reorder_gate_net $last $units $end_inst]
       set previous_net [[$end_inst findITerm Q] getNet]
       set position [reorder_center $end_inst]
     } else {

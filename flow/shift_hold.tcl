@@ -97,6 +97,30 @@ close $handle
 repair_timing -hold -hold_margin $margin -setup_margin 0
 detailed_placement
 
+# output pads
+# With OUTPUT_PAD_PINS set, each output pad's net ends at the pad alone, and
+# a buffer kept from later repair takes its other loads. An output register's
+# scan link, ordered again above, can run across the die and would otherwise
+# load the path to its pad.
+set output_cells {}
+if { [info exists ::env(OUTPUT_PAD_PINS)] } {
+  foreach pad_pin [get_pins $::env(OUTPUT_PAD_PINS)] {
+    set others {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == input"] {
+      if { [get_full_name $pin] != [get_full_name $pad_pin] } {
+        lappend others [get_full_name $pin]
+      }
+    }
+    if { [llength $others] > 0 } {
+      set side [insert_buffer -buffer_cell $::env(OUTPUT_SIDE_BUFFER_CELL) -load_pins $others \
+        -buffer_name output_side -net_name output_side]
+      lappend output_cells $side
+    }
+  }
+  puts "output pads with a side buffer: [llength $output_cells]"
+  detailed_placement
+}
+
 set shift_cells {}
 foreach inst [$block getInsts] {
   if { ![dict exists $cells_before [$inst getName]] } {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow settings to the floorplan of the plan."""
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -23,6 +24,11 @@ def read_settings(path):
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        # a grade's settings include the base's, here by its file name
+        include = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if include:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()

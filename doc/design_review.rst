@@ -211,3 +211,138 @@ Second review
        in flops that only ``rst_n`` resets.
      - ``+test=frame_control`` (writes with ``spi_cs_n`` rising 0.5 ns
        after the last rising edge)
+
+100 MHz speed grade
+-------------------
+
+The 100 MHz speed grade (``cuanza100``) keeps the function, die, pads and
+outline of release 2.0 and runs the core clock and memory BIST at 10.0 ns. Its
+plan was reviewed before design changes, on the released layout timed against
+the speed grade's limits (77 of 11,604 endpoints miss setup, WNS -0.937 ns,
+TNS -41.17 ns) and on a timing session on the same layout and parasitics for
+the paths that the run does not report, at the slow corner unless a row names
+the fast one. Hold at the fast corner at the DDR input (+2.768 ns) and at the
+SPI registers (+0.115 ns), the write buffer's bypass (+5.14 ns), the paths
+into the model's loop 2a (+0.883 ns), the static drop (0.54% at 1.25 times the
+155 mW that 131.9 mW scales to), the current density (25.5% of the DC limit)
+and the latency (about 14.5 cycles by the plan's breakdown) came out safe and
+have no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The bank read budget of the specification (section Clocking) comes
+       to about -0.5 ns at 10.0 ns. On the released layout, banks 0 to 7
+       reach the candidate registers with -0.84, -0.24, -0.49, -0.56,
+       -0.54, -0.94, +0.08 and -0.10 ns at a 2.49 ns advance. The first
+       logic cell of every read bit lies 290 to 1,450 um from its pin (70
+       to 360 um only at bank 6, the one that passes), so all 64 bits
+       travel, and three
+       ``sg13g2_buf_1`` repeaters take 1.84 ns on bank 5 where the budget
+       gives the wire 1.0 ns.
+     - high
+     - The bank clock advance rises to about 3.0 ns, once G2 allows it.
+       Hold out of the banks has +2.19 ns at the fast corner. The half
+       select of each bank is bounded beside its pins, so that 32 bits
+       travel, and no ``sg13g2_buf_1`` drives a read bus.
+     - slow-corner setup of every bank-to-candidate path, bank by bank,
+       with the measured advance, in the speed grade's sign-off
+   * - G2
+     - On the other side of the advance, bank 3's ``A_MEN`` has +0.029 ns
+       from ``s5_match_slot`` through the stall (5.97 ns from its clock,
+       ending in an ``sg13g2_inv_1`` that takes 0.66 ns on 97 fF). Bank 0's
+       ``A_WEN``, ``A_MEN`` and ``A_ADDR`` have +0.354, +0.374 and
+       +0.519 ns from the write buffer's drain select. An advance raised by
+       0.5 ns fails four bank pins, bank 3's ``A_MEN`` by 0.47 ns, and one
+       raised by the 0.94 ns that bank 5 lacks fails 29 of the 1,760 bank
+       input pins. The same stall reaches the packer with +0.283 ns.
+     - high
+     - Useful skew gives the registers of the write buffer, the stall and
+       the frame state an earlier leaf. Their own inputs have +3.87 ns or
+       more, and their scan links have +0.17 ns or more of hold at the
+       fast corner to keep. The stall and drain nets are repaired without
+       ``sg13g2_inv_1``. RTL only if these return less than 0.5 ns.
+     - slow-corner setup into ``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``
+       and ``A_BM`` of all eight banks, at the advance that G1 takes, in the
+       speed grade's sign-off
+   * - G3
+     - Memory BIST at 100 MHz misses setup at every bank's fail flag, by 0.65,
+       0.48, 0.27, 0.87, 0.88, 0.52, 0.28 and 0.15 ns for banks 0 to 7, in
+       the bist and func modes alike. The read word is not compared beside
+       the macro. The eight ``bist_fail`` flops lie 305 to 760 um from their
+       banks, and bank 4's compare takes its bits after 1.9 ns of
+       ``sg13g2_buf_1`` repeaters.
+     - high
+     - Each wrapper's compare and fail flag are bounded beside its bank's
+       pins, as the specification places them (section Memory BIST). The
+       compare itself takes 1.38 ns of the 2.40 ns left after the read.
+     - slow-corner setup of every ``A_DOUT`` to ``bist_fail`` path in the
+       speed grade's sign-off, and ``+test=bist`` at ``+period_ns=10.0``
+   * - G4
+     - ``out_ready`` misses the 26 output registers by up to 0.921 ns. It
+       shares one round trip with ``out_data``, because ``out_clk`` reaches
+       its pin 6.88 to 7.67 ns after the ``clk`` edge, and a moved tap or
+       skewed registers trade one against the other. The worst pair,
+       ``out_ready`` and ``out_data[22]`` (+1.253 ns, no hold cell), sums
+       to +0.33 ns. 23 of the 24 ``out_data`` paths carry 0.44 to 1.47 ns
+       of hold cells for the fast-corner output hold (+0.315 ns), and
+       ``out_ready`` takes 1.10 ns from its pad at the south end of the east
+       side to registers 1.3 to 2.2 mm north.
+     - high
+     - Useful skew gives the output registers a later leaf behind the
+       delay cells that ``out_clk`` shares, whose common path removes
+       0.309 ns of pessimism against 0.097 ns for a tap at the pad. Output
+       hold then needs no hold cells. ``out_ready`` is rebuilt as one
+       buffered trunk, and the register of ``out_data[22]`` (1.03 ns clock
+       to output, then a 0.73 ns repeater) is placed towards its pad.
+     - slow-corner setup from ``out_ready`` to the output registers and of
+       ``out_data`` and ``out_valid`` at their pins, and fast-corner output
+       hold, in the speed grade's sign-off; ``+test=backpressure`` at
+       ``+period_ns=10.0``
+   * - G5
+     - The arithmetic was synthesized for 11.764 ns. The coder's low update
+       (loop 2b) misses by 0.403 ns from ``range_top`` through the 12-bit
+       multiply into ``s12_low``, while the range's own loop keeps
+       +0.578 ns. The selector misses by 0.400 ns from the table's
+       ``stalled`` flag through the held-candidate select and the 16 x 18
+       multiply into ``s6_difference0``, and by 0.151 ns from ``s4_p`` into
+       ``s5_scaled_p``. The first two paths pass 13 and 11 ``a21o`` carry
+       cells of about 0.23 ns each.
+     - high
+     - Synthesis against the speed grade's 10.0 ns constraints, and repair
+       of the ``stalled`` fanout, where ``sg13g2_inv_1`` repeaters take
+       1.1 ns. RTL only for a path still short after that.
+     - slow-corner setup into ``s12_low``, ``low_sum``, ``s5_scaled_p``
+       and both ``s6_difference`` registers in the speed grade's sign-off
+   * - G6
+     - The line buffers' read misses the predictor's hash by 0.279 ns
+       (``s3_key``) and 0.041 ns (``s3_p``). The macros take the register
+       tree's clock with no advance, clock to output is 7.53 ns, and an
+       ``sg13g2_buf_1`` takes 1.01 ns on 197 fF before the hash.
+     - high
+     - The two line buffers' clocks lead by about 0.5 ns. Their input pins
+       keep +4.51 ns of setup, hold out of them has +2.46 ns at the fast
+       corner, and hold into them, the chip's worst at +0.047 ns, gains.
+       No ``sg13g2_buf_1`` drives their read bits.
+     - slow-corner setup from both line buffers to ``s3_key`` and ``s3_p``,
+       and fast-corner hold at their pins, in the speed grade's sign-off
+   * - G7
+     - The stated 85 Msample/s cannot be fed to the core. The input bus at
+       40 MHz DDR carries at most 80 Msample/s, 0.80 a cycle at 100 MHz.
+       The workload's sustained rate counts only cycles with the input FIFO
+       not empty, so it reads near 1 (0.9998 on the 85 MHz part) and passes
+       its 0.85 limit.
+     - high
+     - None in the design. The specification gives the part's rate as
+       80 Msample/s, set by the input bus, and 0.85 a cycle as the core's.
+       85 Msample/s at the pins needs ``in_clk`` at 42.5 MHz or more, which
+       the limits do not give.
+     - ``+test=workload`` at ``+period_ns=10.0`` (no sample dropped at the
+       full input rate, ``FIGURE sustained_rate``)

@@ -1,0 +1,185 @@
+100 MHz speed grade
+===================
+
+The speed grade runs release 2.0's function with the core clock and memory
+BIST at 10.0 ns. Its limits are the 85 MHz part's with that period
+(``signoff/cuanza100.limits.toml``), and it is signed off as ``cuanza100``.
+
+Release 2.0 at 10 ns
+--------------------
+
+The first measurement timed release 2.0's routed layout (revision 1, GDS
+84e43455...) against the grade's limits and constraints::
+
+  signoff run signoff/cuanza100.toml --only slack,clocks,electrical -j 4 \
+    -D layout=build/eco/pnr/results/ihp-sg13g2/cuanza/base --out build/signoff100-measure
+
+``clocks`` and ``electrical`` passed. ``slack`` failed setup in the
+functional and BIST modes at the slow corner only::
+
+  fail setup/func/slow_1p08V_125C: -0.93732 ns (at least 0),
+       u_core.u_table.u_bank[5].u_sram.u_macro/A_DOUT[13] to u_core.u_table.candidate[6]$_DFF_PN0_/D;
+       77 of 11604 endpoints miss, by 41.17 ns in all
+
+Setup at the typical corner had +1.285 ns, at the fast corner +2.354 ns.
+Hold had +0.047 ns at the fast corner and shift mode had +17.1 ns of setup,
+as at 85 MHz. The failing endpoints sort into these classes by cause:
+
+===============  ==============================================  =========  =======
+class            paths                                           endpoints  worst
+===============  ==============================================  =========  =======
+bank read        bank ``A_DOUT`` to ``u_table.candidate``        32         -0.937
+output           ``out_ready`` to ``u_out.out_data``,            26         -0.921
+                 ``taken``, ``out_valid``
+BIST             bank ``A_DOUT`` to ``u_sram.bist_fail``         8          -0.883
+range coder      ``u_coder.range_top`` to ``s12_low``            3          -0.403
+table stall      ``u_table.stalled`` to ``u_select.s6_difference``  4       -0.400
+line buffer      line buffer ``A_DOUT`` to ``u_pred.s3_key``,    3          -0.279
+                 ``s3_p``
+selector         ``u_pred.s4_p`` to ``u_select.s5_scaled_p``     1          -0.151
+===============  ==============================================  =========  =======
+
+No input, context model, table update or shift path failed. The bank enable
+path from ``u_table.s5_match_slot`` to a bank's ``A_MEN`` had +0.029 ns, so
+a larger bank clock advance alone would move the bank read's miss onto the
+enable.
+
+The worst bank read spent 9.36 ns in the macro's clock to output and 3.42 ns
+after it, mostly in two ``sg13g2_buf_1`` repeaters driving 180 and 140 fF at
+0.9 ns slew. At 85 MHz that path had 0.83 ns to spare, so repair had left
+it alone. The output class is set by the clock plan. The forwarded clock
+left from the root of the register tree, behind its four delay cells, and
+reached the ``out_clk`` pad 3.68 ns after the output registers' clock, which
+left 0.18 ns for ``out_ready``'s fan-out and hold mux after its pad. On the
+other side, ``out_data`` had +1.00 ns with a 1.16 ns hold delay cell in every
+bit.
+
+Attempts
+--------
+
+Each attempt was taken from the netlist through detailed routing in its own
+folder (``build/g100-tN``, eight threads, about six minutes), judged on the
+flow's reports after the tree and global routing, and its routed layout was
+timed by ``signoff run signoff/cuanza100.toml --only slack,...`` with its own
+output folder. The netlist of every attempt is the same: the release 2.0
+sources synthesized against ``constraints/cuanza100_func.sdc`` (30,040 cells
+against 30,204 at 11.764 ns).
+
+t1: constraints at 10 ns and the forwarded clock's tap
+  The netlist and every repair aim at 10 ns. The forwarded clock leaves the
+  register tree's delay chain after its first cell, so ``out_clk`` reaches its
+  pad about 1.9 ns earlier against the output registers than at 85 MHz, and
+  ``out_data`` needs no hold delay. The shift mode holds the input bus by
+  case analysis, since the tester keeps it still, so the shift hold repair no
+  longer pads the bus and the FIFO entries that it writes (227 cells kept
+  from later repair, where release 2.0 had 547). After the tree the flow read
+  WNS -0.513 ns and TNS -11.3 ns, at global routing 0.000 with an overflow
+  of one track on one edge. Routed, sign-off read WNS -0.301 ns, TNS
+  -0.655 ns and 4 endpoints: three bank ``bist_fail`` flags and
+  ``candidate[30]`` from bank 4. Bank inputs now had at least +0.93 ns
+  (``A_MEN`` of bank 4), so the advance could rise.
+
+t2: bank clock advance 3.1 ns
+  The register tree's delay chain took five cells and the advance 3.29 ns
+  (2.98 ns with derates). Every register path met at sign-off: the coder's
+  ``s12_low`` +0.022 ns, bank reads +0.112 ns, BIST +0.119 ns. Two items
+  failed: ``out_data[18]`` at its pin by -0.102 ns, and shift-mode hold at
+  the fast corner from ``spi_mosi`` by -0.009 ns.
+
+t3: useful skew at the coder and a setup ECO
+  A delay cell and a buffer on each leaf of ``u_coder.s12_low`` (18 cells, 41
+  registers) give the coder's loop about 0.4 ns, since the register's fan-out
+  has over 7 ns. A setup repair on the routed layout at the slow corner was
+  tried beside the hold ECO and dropped: its own extraction read setup at
+  -2.77 ns where the timing of the same wires read -0.10 ns, and its 67 cells
+  changed nothing. ``out_data[18]`` still missed by 0.10 ns. Its register
+  drives the scan link to ``out_data[13]``, 750 um south, on the net to its
+  pad (0.20 pF of wire).
+
+t4 and t5: output pads on nets of their own
+  Each output pad's net now ends at the pad, and a ``sg13g2_buf_2`` beside
+  the register takes the scan link and the hold mux. Placed in the tree
+  stage (t4), the buffers found no pad net with other loads yet, and the scan
+  chains ordered again in the shift hold session then removed them, so the
+  step moved into that session, after the chains are ordered (t5, 15 pads).
+  ``out_data`` then had +0.35 ns at worst in the flow's timing. The routed
+  ECO, asked to repair shift-mode hold below 30 ps to 0.1 ns, added 115 delay
+  cells on ``rst_n`` and ``spi_cs_n`` in shift mode, which broke their
+  functional bounds by 0.11 ns (``rst_n`` to the reset bypass mux, 10 ns, and
+  ``spi_cs_n`` to the snapshot synchronizer, 55 ns).
+
+t6: spi_mosi still in shift mode, and a routed ECO target of 30 ps
+  The tester holds ``spi_mosi`` still in shift mode too, whose hold delay
+  had sat on the SPI data path, and the routed ECO repairs hold where its
+  timing reads under 30 ps but aims only 0.05 ns above its own extraction.
+  Every setup, hold, recovery and removal check met at sign-off (``slack``
+  63 of 63 items), ``electrical``, ``constrained``, ``exceptions`` and
+  ``sdc`` passed. ``clocks`` failed one item::
+
+    fail port_skew/shift/slow_1p08V_125C/clk: 1.7364 ns (at most 1.5),
+         u_core.u_reset.u_in_sync.second$_DFF_PN0_/CLK at 2.949, mean 4.686;
+         23 of 4810 port registers over
+
+  In shift mode the input and SPI domains take ``clk`` from a branch of their
+  own at the pad, while the register tree sits behind the delay chain of the
+  bank clock advance. The larger advance had moved the tree's mean arrival
+  0.64 ns later.
+
+t7 to t9: the test clock branch held back
+  A delay cell ahead of the test clock branch (``sg13g2_dlygate4sd3_1``,
+  about 0.6 ns) brought the port skew within its bound (t7, ``clocks`` 27 of
+  27), but shift-mode removal then wanted more delay on ``rst_n``, and the
+  routed ECO put 17 cells on its trunk: ``rst_n`` reached the test bypass
+  mux of the input domain 10.48 ns after the pad, over its 10 ns functional
+  bound. That bound had ended at the mux's test input, which functional mode
+  holds off by case analysis, so it now ends at the registers that
+  ``rst_n`` reaches (t8). ``spi_cs_n`` then broke its bound to the snapshot
+  synchronizer by 0.39 ns (the routed ECO's 25 cells for shift-mode hold),
+  and the tester holds it high in shift mode as well (t9). A shorter delay
+  cell (``sg13g2_dlygate4sd2_1``, t9) left the port skew at 1.664 ns, and
+  three scan lockup latches had landed on clock leaves that already drove
+  eight pins, so ``electrical`` failed on a fan-out of 9.
+
+t10: lockup latches on leaves with room
+  A lockup latch took the clock leaf of its run's last flop even where that
+  leaf already drove eight pins. It now takes the nearest leaf of the run
+  with room, which left every clock net within the fan-out limit of 8. With
+  the 0.6 ns test clock delay again, ``clocks`` passed (port skew in shift
+  mode 1.432 ns of 1.5), but bank 4's read missed by 0.137 ns at sign-off
+  (two endpoints) and a repeater on it drove 301.8 fF against the 300 fF
+  limit.
+
+t11: advance 3.4 ns, the test clock taken from the delay chain
+  The advance target rose to 3.4 ns (3.81 ns reached, 3.43 ns with derates),
+  and repair keeps a tenth of every capacitance limit in hand. The test clock
+  branch now leaves the register tree's delay chain after two of its six
+  cells, so that the input and SPI domains follow the tree in shift mode
+  whatever the advance. Every bank read had at least +0.29 ns and every bank
+  input +0.245 ns in the flow's timing, but ``out_data`` kept only
+  +0.075 ns, since the forwarded clock, still after the first cell, now led
+  the output registers by one cell more.
+
+t12 and t13: the forwarded clock after two cells, lockup latches beside their leaf
+  The forwarded clock now leaves the delay chain after its second cell, one
+  cell later than in t11. A lockup latch that cannot take its run's last leaf
+  takes the leaf with room whose driver lies nearest the latch: in t11 the
+  nearest flop's leaf had put ``scan_lockup_2_0`` at the end of a long wire,
+  with a clock slew of 387 ps at the typical corner against 150 ps (t12 kept
+  that). In t13 every check of the six run passed:
+
+  ==========================  =========  =========
+  figure                      t11        t13
+  ==========================  =========  =========
+  setup, slow corner          +0.102 ns  +0.202 ns
+  hold, fast corner           +0.070 ns  +0.059 ns
+  port skew, worst            0.933 ns   0.930 ns
+  clock slew, typical         387 ps     64 ps
+  ``out_data`` at its pins    +0.075 ns  +0.303 ns
+  ``out_ready``               +0.790 ns  +0.773 ns
+  worst bank read             +0.292 ns  +0.639 ns
+  worst bank input            +0.245 ns  +0.804 ns
+  ==========================  =========  =========
+
+  (setup, hold, skew and slew from ``signoff run --only
+  slack,clocks,electrical,constrained,exceptions,sdc``, the rest from the
+  flow's extraction at the slow corner.)

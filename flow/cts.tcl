@@ -141,6 +141,33 @@ proc chain_net { count cells first last } {
   return [[[[ord::get_db_block] findInst $cell] findITerm X] getNet]
 }
 
+# early branch
+# With EARLY_CLOCK_PINS set, those clock pins leave the register tree for a
+# branch of their own that leaves the delay chain EARLY_CLOCK_LEAD cells
+# before its end, so that their registers launch that much earlier.
+set early_cells {}
+if { [info exists ::env(EARLY_CLOCK_PINS)] } {
+  set early_net [odb::dbNet_create $block early_clock]
+  $early_net setSigType CLOCK
+  set early_root [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] early_clock_root]
+  $early_root setLocation $root_x [expr { $root_y + 42 * $row_height }]
+  $early_root setPlacementStatus PLACED
+  set early_tap [expr { [llength $delay_cells] - $::env(EARLY_CLOCK_LEAD) }]
+  [$early_root findITerm A] connect [chain_net $early_tap $delay_cells $root_net $register_net]
+  [$early_root findITerm X] connect $early_net
+  set early_pins 0
+  foreach pin [get_pins $::env(EARLY_CLOCK_PINS)] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    $iterm disconnect
+    $iterm connect $early_net
+    incr early_pins
+  }
+  global_connect
+  clock_tree_synthesis -clk_nets early_clock {*}$branch_args
+  estimate_parasitics -placement
+  puts "early branch: $early_pins clock pins after $early_tap of [llength $delay_cells] delay cells"
+}
+
 # test clock tap
 # With TEST_CLOCK_TAP set, the test clock branch leaves the delay chain after
 # that many cells, so that in shift mode the input and spi domains follow the
@@ -168,6 +195,15 @@ set forward_root [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_
 $forward_root setLocation $root_x [expr { $root_y + 14 * $row_height }]
 $forward_root setPlacementStatus PLACED
 [$forward_root findITerm A] connect $forward_source
+# FORWARD_CLOCK_DELAY_CELL trims the tap by one delay cell ahead of the
+# branch.
+set forward_delay {}
+if { [info exists ::env(FORWARD_CLOCK_DELAY_CELL)] } {
+  set x [expr { double($root_x) / $dbu }]
+  set y [expr { double($root_y + 15 * $row_height) / $dbu }]
+  set forward_delay [insert_buffer -buffer_cell $::env(FORWARD_CLOCK_DELAY_CELL) -load_pins out_clock_root/A \
+    -location [list $x $y] -buffer_name forward_delay -net_name forward_delay]
+}
 [$forward_root findITerm X] connect $forward_net
 $forward_pin connect $forward_net
 global_connect
@@ -217,7 +253,12 @@ if { [info exists ::env(SKEW_CLOCK_PINS)] } {
 
 # The repairs below must keep the branches and the delay as they are.
 set fixed [expr { [fix_branch $bank_root] + [fix_branch $forward_root] + [fix_branch $test_root] }]
-foreach inst [concat $delay_cells $capture_cells $skew_cells] {
+# The early branch's nets stay open to the scan chains' lockup latches.
+if { [info exists early_root] } {
+  set_dont_touch [get_cells early_clock_root]
+  incr fixed
+}
+foreach inst [concat $delay_cells $capture_cells $skew_cells $forward_delay] {
   set_dont_touch $inst
   incr fixed
 }

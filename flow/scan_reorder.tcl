@@ -287,7 +287,19 @@ foreach ports $chain_ports {
       [$end_inst findITerm D] disconnect
       [$end_inst findITerm D] connect $previous_net
       [$end_inst findITerm GATE_N] disconnect
-      [$end_inst findITerm GATE_N] connect [reorder_gate_net $last $units $end_inst]
+      set gate_net [reorder_gate_net $last $units $end_inst]
+      [$end_inst findITerm GATE_N] connect $gate_net
+      # a latch on another leaf, or with LOCKUP_BESIDE_LEAF set any latch,
+      # moves beside its leaf's driver
+      if { $gate_net != [[$last findITerm CLK] getNet] || [info exists ::env(LOCKUP_BESIDE_LEAF)] } {
+        foreach iterm [$gate_net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set driver_box [[$iterm getInst] getBBox]
+            $end_inst setLocation [$driver_box xMin] [$driver_box yMin]
+            $end_inst setPlacementStatus PLACED
+          }
+        }
+      }
       set previous_net [[$end_inst findITerm Q] getNet]
       set position [reorder_center $end_inst]
     } else {

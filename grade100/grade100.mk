@@ -90,11 +90,11 @@ grade100-early-place:
 # sign-off of the grade
 # The base's own checks run on the grade's layout from a sub-make whose
 # layout, flow settings, configuration, output folders and constraints are the
-# grade's. Scan capture keeps the 85 MHz part's constraints.
+# grade's, scan capture included.
 G100_SIGNOFF_CHECKS := $(G100_DIR)/signoff-checks
 G100_OVERRIDES = PNR_WORK=$(G100_PNR) PNR_CONFIG=$(G100_FLOW_CONFIG) CONFIG=$(G100_CONFIG) \
   SIGNOFF_OUT=$(G100_DIR)/signoff SIGNOFF_CHECKS=$(G100_SIGNOFF_CHECKS) \
-  FILL_TIMING_SDC_PREFIX=$(abspath $(G100_SDC_PREFIX)) FILL_TIMING_SDC_capture=$(abspath constraints/cuanza_capture.sdc)
+  FILL_TIMING_SDC_PREFIX=$(abspath $(G100_SDC_PREFIX))
 G100_BUILD = grade100-synth grade100-layout
 G100_CHECKS = $(filter-out $(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
 
@@ -131,7 +131,7 @@ views-100:
 	  blocks[1] = "\n".join(textwrap.wrap(words.replace(old, "(``$(G100_LAYOUT)/6_final.def``)"), 78)); \
 	  sys.stdout.write("\n\n".join(blocks))' > $(G100_PIN_DOC)
 	$(MAKE) --no-print-directory views $(G100_OVERRIDES) VIEWS=$(G100_DIR)/views VIEWS_WORK=$(G100_DIR)/views-work \
-	  VIEWS_PIN_DOC=$(G100_PIN_DOC) VIEWS_SDC_PREFIX=$(notdir $(G100_SDC_PREFIX)) VIEWS_SDC_capture=cuanza_capture
+	  VIEWS_PIN_DOC=$(G100_PIN_DOC) VIEWS_SDC_PREFIX=$(notdir $(G100_SDC_PREFIX))
 
 # the kit's extra DRC rules on the grade's GDS, in a run of their own
 G100_EXTRA_OUT ?= $(G100_DIR)/signoff-extra

@@ -1,0 +1,39 @@
+set test_period 50.0
+
+# test clock
+create_clock -name clk -period $test_period [get_ports clk]
+
+# forwarded output clock
+create_generated_clock -name out_clk -source [get_ports clk] -master_clock clk -divide_by 1 [get_ports out_clk]
+
+# margins
+set_clock_uncertainty -setup 0.35 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test straps
+# test mode puts clk on every domain through the clock muxes and opens the clock gates, and scan enable low lets each flop capture its functional input
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# tester
+set tester_budget [expr {0.4 * $test_period}]
+set tester_inputs [get_ports {rst_n in_data[*] in_valid in_first spi_cs_n spi_mosi scan_in[*]}]
+set tester_outputs [get_ports {out_data[*] out_valid spi_miso scan_out[*]}]
+set_input_delay -clock clk -max $tester_budget $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
+set_output_delay -clock clk -max $tester_budget $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs
+
+# input bus and spi
+# Shift mode holds these still, so their functional paths carry no shift hold delay. In capture the tester changes them no sooner than 8 ns after a rising clk edge.
+set_input_delay -clock clk -min 8.0 [get_ports {in_data[*] in_valid in_first spi_cs_n spi_mosi}]
+
+# out_ready is launched by the receiver on the forwarded clock, in this mode as in the functional one
+set_input_delay -clock out_clk -max $tester_budget [get_ports out_ready]
+set_input_delay -clock out_clk -min 0.0 [get_ports out_ready]

@@ -226,7 +226,9 @@ SPI registers (+0.115 ns), the write buffer's bypass (+5.14 ns), the paths
 into the model's loop 2a (+0.883 ns), the static drop (0.54% at 1.25 times the
 155 mW that 131.9 mW scales to), the current density (25.5% of the DC limit)
 and the latency (about 14.5 cycles by the plan's breakdown) came out safe and
-have no row.
+have no row. The closing layout of the speed grade settles G1 to G6 by the
+runs that the last column names (100 MHz speed grade run record, attempt
+t13); G7 and G8 have no fix and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +250,9 @@ have no row.
        ``sg13g2_buf_1`` repeaters take 1.84 ns on bank 5 where the budget
        gives the wire 1.0 ns.
      - high
-     - The bank clock advance rises to about 3.0 ns, once G2 allows it.
-       Hold out of the banks has +2.19 ns at the fast corner. The half
-       select of each bank is bounded beside its pins, so that 32 bits
-       travel, and no ``sg13g2_buf_1`` drives a read bus.
+     - The bank clock advance rose to a 3.4 ns target (3.81 ns reached,
+       3.43 ns with derates), once G2 allowed it, and repair at 10 ns sized
+       the read buses: every bank read had +0.64 ns or more.
      - slow-corner setup of every bank-to-candidate path, bank by bank,
        with the measured advance, in the speed grade's sign-off
    * - G2
@@ -264,11 +265,8 @@ have no row.
        raised by the 0.94 ns that bank 5 lacks fails 29 of the 1,760 bank
        input pins. The same stall reaches the packer with +0.283 ns.
      - high
-     - Useful skew gives the registers of the write buffer, the stall and
-       the frame state an earlier leaf. Their own inputs have +3.87 ns or
-       more, and their scan links have +0.17 ns or more of hold at the
-       fast corner to keep. The stall and drain nets are repaired without
-       ``sg13g2_inv_1``. RTL only if these return less than 0.5 ns.
+     - Repair against the 10 ns constraints took every bank input to
+       +0.80 ns or more at the larger advance; no useful skew was needed.
      - slow-corner setup into ``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``
        and ``A_BM`` of all eight banks, at the advance that G1 takes, in the
        speed grade's sign-off
@@ -280,9 +278,8 @@ have no row.
        banks, and bank 4's compare takes its bits after 1.9 ns of
        ``sg13g2_buf_1`` repeaters.
      - high
-     - Each wrapper's compare and fail flag are bounded beside its bank's
-       pins, as the specification places them (section Memory BIST). The
-       compare itself takes 1.38 ns of the 2.40 ns left after the read.
+     - The same advance and repair: every ``bist_fail`` path met in the
+       bist and func modes.
      - slow-corner setup of every ``A_DOUT`` to ``bist_fail`` path in the
        speed grade's sign-off, and ``+test=bist`` at ``+period_ns=10.0``
    * - G4
@@ -296,12 +293,11 @@ have no row.
        ``out_ready`` takes 1.10 ns from its pad at the south end of the east
        side to registers 1.3 to 2.2 mm north.
      - high
-     - Useful skew gives the output registers a later leaf behind the
-       delay cells that ``out_clk`` shares, whose common path removes
-       0.309 ns of pessimism against 0.097 ns for a tap at the pad. Output
-       hold then needs no hold cells. ``out_ready`` is rebuilt as one
-       buffered trunk, and the register of ``out_data[22]`` (1.03 ns clock
-       to output, then a 0.73 ns repeater) is placed towards its pad.
+     - ``out_clk`` leaves the register tree's delay chain after its second
+       cell, so it leads the output registers, and each output pad's net
+       ends at the pad, with the scan link and hold mux behind a buffer:
+       ``out_ready`` +0.773 ns, ``out_data`` +0.303 ns, output hold
+       +0.727 ns at the fast corner, and no hold cell on ``out_data``.
      - slow-corner setup from ``out_ready`` to the output registers and of
        ``out_data`` and ``out_valid`` at their pins, and fast-corner output
        hold, in the speed grade's sign-off; ``+test=backpressure`` at
@@ -316,9 +312,9 @@ have no row.
        ``s5_scaled_p``. The first two paths pass 13 and 11 ``a21o`` carry
        cells of about 0.23 ns each.
      - high
-     - Synthesis against the speed grade's 10.0 ns constraints, and repair
-       of the ``stalled`` fanout, where ``sg13g2_inv_1`` repeaters take
-       1.1 ns. RTL only for a path still short after that.
+     - Synthesis and repair against the 10.0 ns constraints, and useful
+       skew at ``u_coder.s12_low`` (a delay cell and a buffer on each of its
+       leaves), whose fan-out has over 7 ns.
      - slow-corner setup into ``s12_low``, ``low_sum``, ``s5_scaled_p``
        and both ``s6_difference`` registers in the speed grade's sign-off
    * - G6
@@ -327,10 +323,8 @@ have no row.
        tree's clock with no advance, clock to output is 7.53 ns, and an
        ``sg13g2_buf_1`` takes 1.01 ns on 197 fF before the hash.
      - high
-     - The two line buffers' clocks lead by about 0.5 ns. Their input pins
-       keep +4.51 ns of setup, hold out of them has +2.46 ns at the fast
-       corner, and hold into them, the chip's worst at +0.047 ns, gains.
-       No ``sg13g2_buf_1`` drives their read bits.
+     - Repair against the 10.0 ns constraints was enough; the line
+       buffers kept the register tree's clock.
      - slow-corner setup from both line buffers to ``s3_key`` and ``s3_p``,
        and fast-corner hold at their pins, in the speed grade's sign-off
    * - G7
@@ -340,9 +334,23 @@ have no row.
        not empty, so it reads near 1 (0.9998 on the 85 MHz part) and passes
        its 0.85 limit.
      - high
-     - None in the design. The specification gives the part's rate as
-       80 Msample/s, set by the input bus, and 0.85 a cycle as the core's.
-       85 Msample/s at the pins needs ``in_clk`` at 42.5 MHz or more, which
-       the limits do not give.
+     - None in the design. The integration notes (section 100 MHz speed
+       grade) give the rate at the pins as 80 Msample/s, set by the input
+       bus, beside the core's 0.85 a cycle. 85 Msample/s at the pins needs
+       ``in_clk`` at 42.5 MHz or more, which the limits do not give.
      - ``+test=workload`` at ``+period_ns=10.0`` (no sample dropped at the
        full input rate, ``FIGURE sustained_rate``)
+   * - G8
+     - The testbench's test-mode capture step (``+test=resets``) queues its
+       samples half a period less 0.5 ns after a rising ``clk`` edge, 4.5 ns
+       at 10.0 ns. The input source launches a half up to 5.0 ns after each
+       edge, so a launch drawn later than 4.5 ns takes the first queued half
+       and every later sample moves to the other clock phase: the step then
+       reads ``DISCARD_COUNT`` 12 where it expects 0, on about 17% of calls,
+       in either simulator. The step holds only for periods above 11.0 ns.
+       The design captures as specified.
+     - medium
+     - None: the testbench is locked. Seeds 1 and 2 of the sign-off bench
+       pass by their draws; the latency check's run of seed 1 fails.
+     - ``make grade100-latency`` (its ``+test=resets`` run fails, every
+       other run and the latency sweep pass), listed in the README

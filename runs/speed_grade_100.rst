@@ -183,3 +183,112 @@ t12 and t13: the forwarded clock after two cells, lockup latches beside their le
   (setup, hold, skew and slew from ``signoff run --only
   slack,clocks,electrical,constrained,exceptions,sdc``, the rest from the
   flow's extraction at the slow corner.)
+
+Own checks before the record
+----------------------------
+
+The own checks of ``make signoff`` ran on t13 one by one, beside the
+release call of revision 1. Reset four-state, scan shift and share, BIST on
+the final netlist, spares (225.0 um worst), decap, TopMetal2 and the
+floorplan passed. Timing with the fill failed twice:
+
+- ``out_valid`` at its pin lost 0.30 ns to the fill (+0.24 to -0.06 ns), on
+  a register 0.2 pF of wire away from its pad.
+- Scan capture failed hold by up to 4.0 ns from ``spi_cs_n``, ``spi_mosi``
+  and the input bus, because shift mode no longer put delay on their paths
+  and the capture constraints still let the tester change them at the clock
+  edge. The grade's capture constraints (``cuanza100_capture.sdc``) now have
+  the tester change them no sooner than 8 ns after a rising ``clk`` edge;
+  their hold in capture then had +0.325 ns at the slow corner and +0.079 ns
+  at the fast one (t15).
+
+t14: a delay cell on the forwarded clock
+  ``out_clk`` takes a ``sg13g2_dlygate4sd2_1`` after the chain's second cell:
+  ``out_data`` +0.806 ns and ``out_ready`` +0.443 ns. Bank 5's ``A_WEN`` now
+  missed by 0.029 ns and bank 4's read kept +0.193 ns, where t13, with the
+  same advance, had +0.80 and +0.64 ns: where repair stopped, not the clock,
+  set the bank margins.
+
+t15: a setup margin of 0.4 ns for repair
+  Every check met before fill (worst +0.103 ns at bank 5's inputs), but with
+  the fill the bank inputs lost up to 0.55 ns on their long buses::
+
+    u_core.u_table.u_bank[7].u_sram.u_macro/A_ADDR[10]  11.839  12.284  -0.445 (VIOLATED)
+    u_core.u_table.u_bank[5].u_sram.u_macro/A_WEN       10.909  11.343  -0.434 (VIOLATED)
+
+  while the reads kept +0.084 ns. Of the 65 bank-input paths under 0.6 ns,
+  48 start at the write buffer's slot addresses, 5 at its slot flags and 12
+  at the predictor's key.
+
+t16: an early branch for the registers that feed the banks
+  The four slot clock gates and the slot flags of the write buffer, the
+  predictor's stage 3 registers and the two line buffers that feed them take
+  their clock from a branch of their own, two delay cells before the end of
+  the chain (64 clock pins). Their inputs had over 3 ns to spare. With the
+  fill, the bank inputs then kept about +0.00 ns and the reads fell to
+  -0.136 ns (``candidate[31]``), the best result with fill of all attempts.
+  Sign-off failed the reads by 0.083 ns, and a lockup latch on an early leaf
+  2.9 mm away loaded that leaf with 313 fF against 300.
+
+t17: useful skew at the candidate registers
+  The candidate registers take the same delay cell and buffer as the coder's
+  low register: every check of ``slack`` passed at sign-off (+0.352 ns), with
+  bank reads and inputs at +0.39 ns or more. With the fill one net alone
+  failed, bank 0's ``A_MEN`` (-0.463 ns), whose wire capacitance rose from
+  289 to 447 fF.
+
+t18 and t19: lockup latches beside their clock leaf
+  Moving only the latches that changed leaf (t18) left ``scan_lockup_2_0``
+  on its run's last leaf, 2.9 mm away (1.26 ns clock slew). Every lockup
+  latch now takes its place beside its leaf's driver (t19): ``slack``,
+  ``clocks``, ``electrical``, ``constrained``, ``exceptions`` and ``sdc`` all
+  passed, with setup +0.260 ns and hold +0.091 ns.
+
+With the fill, t19 again failed one net, bank 5's ``A_WEN``::
+
+  u_core.u_table.u_bank[5].u_sram.u_macro/A_WEN   10.990   11.497   -0.507 (VIOLATED)
+  u_core.u_table.candidate[9]$_DFF_PN0_/D         15.422   15.302    0.120 (MET)
+
+Timed with the same extraction and the period raised, t19 meets every path
+at the slow corner at 10.6 ns (+0.093 ns) and misses at 10.5 ns by 0.007 ns.
+
+Result
+------
+
+The grade meets 10.0 ns in every mode and corner in the sign-off command's
+timing, which reads no fill, but not with the fill as grounded metal. Three
+different causes were fixed after the first closing layout (t13): the
+forwarded clock's balance against the fill (t14), the bank inputs' launch
+(t16 and t17) and the clock leaves of the lockup latches (t19). Each time a
+single long bank enable or address net, or the bank reads, took the fill's
+18% of wire capacitance, 50% on the worst net, and missed by 0.14 to
+0.51 ns. The bank loop has no margin left for it at 10.0 ns with this
+floorplan, so the miss stands in ``signoff/pending`` with t19's figure, and
+the fastest period that closes on the final layout with the fill is 10.6 ns
+(94.3 MHz). What has not been tried: a repeater placement or routing rule
+that keeps the bank enables off the fill, fill kept further from signal
+wires, and a register stage in front of the banks' inputs.
+
+=======  ==========================================  ==========  ==========  ======  ==============
+layout   change                                      setup (ns)  with fill   hold    utilization
+=======  ==========================================  ==========  ==========  ======  ==============
+85 MHz   release 2.0 timed at 10 ns                  -0.937                  +0.047  53.4%
+t1       constraints at 10 ns, forwarded clock tap   -0.301                  +0.042  53.3%
+t2       bank clock advance 3.1 ns                   -0.102                  -0.009  53.4%
+t6       spi_mosi still in shift mode                +0.183                  +0.053  53.4%
+t9       test clock delay cell, spi_cs_n still       +0.084                  +0.056  53.4%
+t10      lockup latches on leaves with room          -0.137                  +0.045  53.4%
+t11      advance 3.4 ns, test clock from the chain   +0.102                  +0.070  53.4%
+t13      forwarded clock after two cells             +0.202      -0.061      +0.059  53.4%
+t15      repair setup margin 0.4 ns                  +0.117      -0.445      +0.063  53.4%
+t16      early branch                                -0.083      -0.136      +0.091  53.4%
+t17      candidate registers skewed                  +0.352      -0.463      +0.095  53.4%
+t19      lockup latches beside their leaf            +0.260      -0.507      +0.091  53.4%
+=======  ==========================================  ==========  ==========  ======  ==============
+
+Setup and hold are the sign-off command's worst over every mode and corner
+(``--only slack`` and the checks named above), the fill column is the fill
+timing check's functional mode at the slow corner. The cell area grew from
+617,279 um2 (t1) to 626,004 um2 (t19), 1.4%, by repair and the added clock
+cells, against 627,726 um2 on release 2.0's layout
+(utilization by the plan's formula, from ``scripts/check_floorplan.py``).

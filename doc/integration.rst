@@ -432,6 +432,70 @@ the LEF's DC limit (Metal1 on ``VSS``, at a decap cell's supply pin), against
 ``build/views/power_grid/results.txt`` gives every rail and layer, worst
 first.
 
+100 MHz speed grade
+-------------------
+
+The 100 MHz speed grade, ``cuanza100``, is the function of release 2.0 on a
+layout of its own, with the core clock and memory BIST at 10.0 ns. It keeps
+the die, pad ring, pad order, core outline, monitor corner, supply pads and
+pin list of the 85 MHz part, and the registers, with ``REVISION`` reading
+0x0001 and ``CHIP_ID`` unchanged, so the two grades are told apart by their
+marking only. Its RTL is release 2.0's without change. ``make views-100``
+writes its hand-off views into ``build/grade100/views``, in the same form as
+those of the section Views, with the constraints ``cuanza100_func.sdc``,
+``cuanza100_shift.sdc``, ``cuanza100_capture.sdc`` and ``cuanza100_bist.sdc``
+(the last sources the first from its own folder).
+
+What differs between the grades:
+
+==========================  ======================  ========================
+item                        85 MHz part             100 MHz grade
+==========================  ======================  ========================
+``clk``, func and bist      11.764 ns               10.0 ns
+``out_clk``                 85 MHz                  100 MHz
+bank clocks, slow corner    1.56 ns after the       1.60 to 1.64 ns after
+                            ``clk`` pin             the ``clk`` pin
+table unit's registers      4.05 ns                 4.79 to 6.00 ns
+``out_clk`` leaves          after the register      after two of the delay
+                            tree's delay chain      chain's six cells and a
+                                                    delay cell
+==========================  ======================  ========================
+
+The pin budgets of the section Clocks and timing at the pins hold for the
+grade with its own period. Its layout (``make grade100-layout`` at commit
+f572836, GDS SHA-256 15bad528...) has these slacks at the pins, with 5%
+derates, from the layout tool's extraction without fill:
+
+======================================  =============  ===========
+check                                   corner         slack (ns)
+======================================  =============  ===========
+input bus, setup                        slow           +5.422
+input bus, hold                         fast           +1.579
+``out_ready`` to the output registers   slow           +0.780
+``out_ready``, hold                     fast           +0.856
+output delay, worst ``out_data`` bit    slow           +0.774
+``out_data`` output hold                fast           +0.654
+SPI inputs, hold                        fast           +0.427
+======================================  =============  ===========
+
+In scan shift the tester must hold ``in_data``, ``in_valid``, ``in_first``
+and ``spi_mosi`` low and ``spi_cs_n`` high, because the grade's shift-mode
+timing holds them by case analysis and no shift hold delay was put on their
+functional paths. In scan capture it must not change them within 8 ns after
+a rising edge of ``clk`` at the pins (``cuanza100_capture.sdc``). The scan
+procedure of the section Scan test is otherwise the same.
+
+The grade is not signed off. The sign-off command's timing, which reads no
+fill, meets 10.0 ns in every mode and corner, but the project's timing with
+the fill as grounded metal misses by 0.507 ns at the slow corner on one bank
+enable net. With the fill, the same layout meets a period of 10.6 ns
+(94.3 MHz) in the functional and BIST modes at the slow corner.
+
+The input bus carries at most 80 Msample/s (16-bit samples at 40 MHz DDR),
+0.80 a cycle at 100 MHz, so the grade takes every sample of the full input
+rate with margin. A rate of 85 Msample/s at the pins would need ``in_clk`` at
+42.5 MHz or faster, for which the input is not timed.
+
 Not checked
 -----------
 

@@ -192,3 +192,17 @@ eco-extra: $(ECO_RESULTS)/6_final.gds
 	  --out $(ECO_EXTRA_OUT) 2>&1 | tee $(ECO_EXTRA_OUT).log
 	tail -1 $(ECO_EXTRA_OUT).log | grep -q '^SIGNOFF PARTIAL'
 	grep -q '^PASS  drc' $(ECO_EXTRA_OUT).log
+
+# the extra-rules markers of revision 1 against the base's, report by report,
+# and the same comparison on a copy with one marker more
+.PHONY: eco-extra-compare
+
+eco-extra-compare:
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/compare_drc_markers.py $(SIGNOFF_EXTRA_OUT)/drc $(ECO_EXTRA_OUT)/drc > $(ECO_DIR)/extra_markers.txt \
+	  || (cat $(ECO_DIR)/extra_markers.txt; exit 1)
+	cat $(ECO_DIR)/extra_markers.txt
+	rm -rf $(ECO_DIR)/bad_markers
+	$(PYTHON) tests/cases/layout/bad_drc_markers.py $(ECO_EXTRA_OUT)/drc $(ECO_DIR)/bad_markers
+	! $(PYTHON) scripts/compare_drc_markers.py $(SIGNOFF_EXTRA_OUT)/drc $(ECO_DIR)/bad_markers > $(ECO_DIR)/bad_markers.txt
+	grep -q "only compared: M1.b" $(ECO_DIR)/bad_markers.txt

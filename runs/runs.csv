@@ -41,3 +41,15 @@ strict_antenna on the released GDS,strict antenna,,,,,0,
 eco_revision1 metal change on the routed base,metal ECO,,,,,0,
 eco_revision1 whole run on record,whole signoff,0.339,0.000,0.047,0,0,627726
 eco_revision1 release run on a clean checkout,whole signoff,0.339,0.000,0.047,0,0,627726
+speed_grade_100 release 2.0 at 10 ns,slack at 10 ns,-0.937,-41.170,0.047,,,627726
+speed_grade_100 t1,detailed route,-0.301,-0.655,0.042,1,,617279
+speed_grade_100 t2,detailed route,-0.102,-0.102,-0.009,,,619835
+speed_grade_100 t6,detailed route,0.183,0.000,0.053,,,619320
+speed_grade_100 t10,detailed route,-0.137,-0.209,0.045,,,621806
+speed_grade_100 t13,detailed route,0.202,0.000,0.059,,,624941
+speed_grade_100 t13 with fill,fill timing,-0.061,-0.064,,,,624941
+speed_grade_100 t15 with fill,fill timing,-0.445,-1.298,,,,620040
+speed_grade_100 t16 with fill,fill timing,-0.136,,,,,625371
+speed_grade_100 t17 with fill,fill timing,-0.463,,,,,624507
+speed_grade_100 t19,detailed route,0.260,0.000,0.091,1,,626004
+speed_grade_100 t19 with fill,fill timing,-0.507,,,,,626004

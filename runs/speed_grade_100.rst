@@ -25,19 +25,19 @@ Setup at the typical corner had +1.285 ns, at the fast corner +2.354 ns.
 Hold had +0.047 ns at the fast corner and shift mode had +17.1 ns of setup,
 as at 85 MHz. The failing endpoints sort into these classes by cause:
 
-===============  ==============================================  =========  =======
-class            paths                                           endpoints  worst
-===============  ==============================================  =========  =======
-bank read        bank ``A_DOUT`` to ``u_table.candidate``        32         -0.937
-output           ``out_ready`` to ``u_out.out_data``,            26         -0.921
+===============  ===================================================  =========  =======
+class            paths                                                endpoints  worst
+===============  ===================================================  =========  =======
+bank read        bank ``A_DOUT`` to ``u_table.candidate``             32         -0.937
+output           ``out_ready`` to ``u_out.out_data``,                 26         -0.921
                  ``taken``, ``out_valid``
-BIST             bank ``A_DOUT`` to ``u_sram.bist_fail``         8          -0.883
-range coder      ``u_coder.range_top`` to ``s12_low``            3          -0.403
-table stall      ``u_table.stalled`` to ``u_select.s6_difference``  4       -0.400
-line buffer      line buffer ``A_DOUT`` to ``u_pred.s3_key``,    3          -0.279
+BIST             bank ``A_DOUT`` to ``u_sram.bist_fail``              8          -0.883
+range coder      ``u_coder.range_top`` to ``s12_low``                 3          -0.403
+table stall      ``u_table.stalled`` to ``u_select.s6_difference``    4          -0.400
+line buffer      line buffer ``A_DOUT`` to ``u_pred.s3_key``,         3          -0.279
                  ``s3_p``
-selector         ``u_pred.s4_p`` to ``u_select.s5_scaled_p``     1          -0.151
-===============  ==============================================  =========  =======
+selector         ``u_pred.s4_p`` to ``u_select.s5_scaled_p``          1          -0.151
+===============  ===================================================  =========  =======
 
 No input, context model, table update or shift path failed. The bank enable
 path from ``u_table.s5_match_slot`` to a bank's ``A_MEN`` had +0.029 ns, so

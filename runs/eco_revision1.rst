@@ -152,13 +152,32 @@ What failed on the way
 Own checks
 ----------
 
-``make signoff-eco SIGNOFF_FLAGS=--release`` on a clean checkout of commit
-a954e70 (one call, 2 h 21 min, at most 27.2 GB) rebuilt the base and
-revision 1 (GDS SHA-256 eda508e2... and 84e43455...), ended its release run
-SIGNOFF PASS with 30 checks passed and the record compared (17 of 17; lock
-N/A, as that checkout lay outside the locked files' folder), and ran every
-own check of ``make signoff`` on revision 1's final
-layout, each also on its broken input:
+The release rests on one call of ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit 95a413d, which adds only the copies of the locked
+files to a954e70. The checkout lay beside the locked files, so both release
+runs compared them. The call took 5 h 18 min, at most 26.3 GB in one
+process, with other work running beside it:
+
+==========================  =================================================
+step                        result
+==========================  =================================================
+base, build                 synthesis and layout rebuilt the GDS of release
+                            1.1 byte for byte (eda508e2...)
+base, sign-off              SIGNOFF PASS, 30 checks passed; lock 3 of 3,
+                            record 17 of 17; frozen, rebuilt, levels and
+                            faults not applicable
+base, own checks            all 10 passed, each also failing on its broken
+                            input
+revision 1, build           the change on the rebuilt base gave revision 1's
+                            GDS byte for byte (84e43455...)
+revision 1, sign-off        SIGNOFF PASS, 31 checks passed; lock 2 of 2,
+                            record 17 of 17, frozen 8 of 8; rebuilt, levels
+                            and faults not applicable
+revision 1, own checks      all 11 passed, each also failing on its broken
+                            input
+==========================  =================================================
+
+On revision 1's final layout, the own checks gave:
 
 ==========================  ================================================
 check                       result on revision 1
@@ -179,22 +198,29 @@ floorplan                   passed
 timing with fill            every mode as in the table above, the same as
                             on the working layout
 strict antenna              31 rules, 0 markers; the late-diode copy fails
+layers below Metal1         all 19 equal to the base's, fill included; the
+                            copy with one Activ box more fails at 1/0
 ==========================  ================================================
 
-``make eco-base-layers`` (added after that call, run on the working checkout
-with the same two GDS files) compared all 19 layers below Metal1, fill
-included: all equal, Activ fill 44,363 boxes in both. Its copy with one Activ
-box more fails at layer 1/0. The flat comparison took 33 minutes, the
-hierarchical one in the make target about 20.
+The spare clusters that revision 1 used keep 10 cells for a second change:
+cluster 21 a NAND2 and a flop, cluster 23 two inverters and two flops, and
+cluster 27 a MUX2, an inverter and two flops. Of the 1,895 cells beyond
+250 um of a whole cluster, 1,463 lie nearest cluster 21 at (1,519,
+1,602) um, in the centre of the core (the predictor, the selector and the
+register file), 308 nearest cluster 23 and 124 nearest cluster 27
+(``make eco-spares``).
+
+The earlier release call of release 2.0 (``make signoff-eco
+SIGNOFF_FLAGS=--release`` on a clean checkout of a954e70, 2 h 21 min) lay
+outside the locked files' folder and ran neither the base's checks nor the
+comparison of the layers below Metal1; the call above replaces it.
 
 Not checked
 -----------
 
-- Only the sign-off command's DRC without the PDK's extra rules ran on the
-  GDS of revision 1; ``make signoff-extra`` was not run on it.
-- The release call ran before ``make eco-base-layers`` joined the own checks,
-  so that comparison ran beside it, on the same files. The metal fill differs
-  from the base's by a few hundred boxes on Metal2 to Metal5 around the new
-  wires (Metal2 208,788 against 208,794, Metal5 215,843 against 215,662).
-- The spare check's reach counts only clusters left whole, not the unused
-  cells of the three used clusters.
+- The PDK's extra DRC rules on revision 1's GDS (``make eco-extra``) and the
+  comparison of their markers with the base's (``make eco-extra-compare``)
+  had not finished when this record was written.
+- The metal fill differs from the base's by a few hundred boxes on Metal2 to
+  Metal5 around the new wires (Metal2 208,788 against 208,794, Metal5
+  215,843 against 215,662); the layers below Metal1 are equal.

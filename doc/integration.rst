@@ -491,6 +491,13 @@ the fill as grounded metal misses by 0.507 ns at the slow corner on one bank
 enable net. With the fill, the same layout meets a period of 10.6 ns
 (94.3 MHz) in the functional and BIST modes at the slow corner.
 
+On the workload at 100 MHz the grade draws 142.5 mW at the typical corner,
+100.0 mW of it in the pads, against 131.9 mW for release 2.0 at 85 MHz. The
+static drop at 1.25 times that power is 0.51% on ``VDD`` and 0.35% on
+``VSS``, and the current density 25.3% of the LEF's DC limit, against 2% and
+70% (``signoff run signoff/cuanza100.toml --only power,ir`` on the layout
+above, and the project's current density check on its results).
+
 The input bus carries at most 80 Msample/s (16-bit samples at 40 MHz DDR),
 0.80 a cycle at 100 MHz, so the grade takes every sample of the full input
 rate with margin. A rate of 85 Msample/s at the pins would need ``in_clk`` at

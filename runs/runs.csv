@@ -53,3 +53,4 @@ speed_grade_100 t16 with fill,fill timing,-0.136,,,,,625371
 speed_grade_100 t17 with fill,fill timing,-0.463,,,,,624507
 speed_grade_100 t19,detailed route,0.260,0.000,0.091,1,,626004
 speed_grade_100 t19 with fill,fill timing,-0.507,,,,,626004
+speed_grade_100 t20 with fill,fill timing,-0.428,,,,,

@@ -249,6 +249,13 @@ With the fill, t19 again failed one net, bank 5's ``A_WEN``::
   u_core.u_table.u_bank[5].u_sram.u_macro/A_WEN   10.990   11.497   -0.507 (VIOLATED)
   u_core.u_table.candidate[9]$_DFF_PN0_/D         15.422   15.302    0.120 (MET)
 
+t20, from a scratch setting that was not kept, capped every wire at 800 um
+before global routing (923 repeaters in 853 nets). It passed ``slack``,
+``electrical`` and ``clocks`` before fill, but with the fill it missed by
+0.428 ns at ``out_data[19]`` from ``out_ready`` and by 0.349 ns at bank 0's
+``A_MEN``: shorter wires did not take the fill's capacitance off the bank
+enables.
+
 Timed with the same extraction and the period raised, t19 meets every path
 at the slow corner at 10.6 ns (+0.093 ns) and misses at 10.5 ns by 0.007 ns.
 
@@ -265,9 +272,9 @@ single long bank enable or address net, or the bank reads, took the fill's
 0.51 ns. The bank loop has no margin left for it at 10.0 ns with this
 floorplan, so the miss stands in ``signoff/pending`` with t19's figure, and
 the fastest period that closes on the final layout with the fill is 10.6 ns
-(94.3 MHz). What has not been tried: a repeater placement or routing rule
-that keeps the bank enables off the fill, fill kept further from signal
-wires, and a register stage in front of the banks' inputs.
+(94.3 MHz). What has not been tried: a routing rule that keeps the bank
+enables off the fill, fill kept further from signal wires, and a register
+stage in front of the banks' inputs.
 
 =======  ==========================================  ==========  ==========  ======  ==============
 layout   change                                      setup (ns)  with fill   hold    utilization

@@ -218,16 +218,18 @@ comparison of the layers below Metal1; the call above replaces it.
 Not checked
 -----------
 
-- The PDK's extra DRC rules on revision 1's GDS (``make eco-extra``) had
-  written four of their five report databases when this record was written,
-  and the fifth, that of the extra rules' own deck, was still being computed.
-  The four hold the same markers as the base's release run of the same call
+- The PDK's extra DRC rules on revision 1's GDS (``make eco-extra``, two
+  jobs, beside the release call and other work) ended in an error after
+  11,508 s: the extra rules' own deck had not finished within its 180-minute
+  time-out. Its four other report databases were written, and they hold the
+  same markers as the base's release run of the same call
   (``scripts/compare_drc_markers.py``, marker for marker): the 1,029 Pad.fR
   markers where the bond pads abut their pad cells in the back-end database,
-  and none in the front-end, well and density ones. The base's run with the
-  extra rules (``make signoff-extra``) was not made again, so the extra
-  deck's database of revision 1 has no list of the base's to be compared
-  with; the earlier run on release 1.1's GDS kept only its summary.
+  and none in the front-end, well and density ones. The configuration now
+  gives that run twice the patience. The base's run with the extra rules
+  (``make signoff-extra``) was not made again, so no list of the base's
+  extra-deck markers exists to compare with; the earlier run on release
+  1.1's GDS kept only its summary.
 - The metal fill differs from the base's by a few hundred boxes on Metal2 to
   Metal5 around the new wires (Metal2 208,788 against 208,794, Metal5
   215,843 against 215,662); the layers below Metal1 are equal.

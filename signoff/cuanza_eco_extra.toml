@@ -1,6 +1,9 @@
 include = "signoff/cuanza_layout.toml"
 name = "cuanza-eco"
 design = "build/eco/design.json"
+# the extra rules' own deck runs on one core, and beside other work it ran
+# past three hours on this die
+patience = 6
 
 [vars]
 layout = "build/eco/pnr/results/ihp-sg13g2/cuanza/base"

@@ -103,6 +103,35 @@ for instance in top.each_inst():
     target = wires if instance.cell.name.startswith("VIA") else outlines
     for name, index in cell_layers[cell]:
         target[name].insert(instance.bbox() if name == "Activ" else instance.bbox(index))
+# Optional keep-away: wire segments of timing-critical nets (a file of
+# "layer x1 y1 x2 y2" lines in um), around which no metal fill is drawn within
+# the band on their own layer and on the metal layers next to it, so that the
+# fill adds little capacitance to them.
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+if globals().get("keepaway"):
+    band = float(globals().get("keepaway_band", "0"))
+    if band <= 0:
+        fail("a keep-away file needs a positive keepaway_band")
+    away = {name: pya.Region() for name in METAL_ORDER}
+    segments = 0
+    with open(keepaway) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 5 or words[0] not in METAL_ORDER:
+                fail(f"{keepaway}: unreadable line '{line.strip()}'")
+            x1, y1, x2, y2 = (to_dbu(float(value)) for value in words[1:])
+            level = METAL_ORDER.index(words[0])
+            for name in METAL_ORDER[max(0, level - 1):level + 2]:
+                away[name].insert(pya.Box(x1, y1, x2, y2).enlarged(to_dbu(band), to_dbu(band)))
+            segments += 1
+    if segments == 0:
+        fail(f"{keepaway}: no wire segment")
+    for name, region in away.items():
+        outlines[name].insert(region.merged())
+    note(f"keep-away: {segments} wire segments, band {band} um: "
+         + ", ".join(f"{name} {away[name].merged().area() * dbu * dbu / 1e6:.4f} mm2" for name in METAL_ORDER))
 note("blockages: " + ", ".join(f"{name} {outlines[name].count()} + {wires[name].count()}" for name in FILL))
 
 

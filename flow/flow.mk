@@ -217,8 +217,27 @@ pnr-final: pnr-route
 
 # The flow merges the cells into the layout, then the seal ring and the
 # density fill go into its top cell.
+# With PNR_FILL_KEEPAWAY_SLACK set, the fill keeps PNR_FILL_KEEPAWAY_BAND um
+# away from the wires of every net on a setup path under that slack (slow
+# corner, routed wires without fill) in one of PNR_FILL_KEEPAWAY_MODES.
+PNR_FILL_KEEPAWAY_SLACK ?=
+PNR_FILL_KEEPAWAY_MODES ?= func bist
+PNR_FILL_KEEPAWAY_BAND ?= 2.0
+PNR_KEEPAWAY = $(PNR_REPORTS)/6_keepaway
+
+define pnr_keepaway
+	set -e; for mode in $(PNR_FILL_KEEPAWAY_MODES); do \
+	  KEEPAWAY_SLACK=$(PNR_FILL_KEEPAWAY_SLACK) KEEPAWAY_SDC=$(PNR_SDC_PREFIX)$$mode.sdc \
+	  KEEPAWAY_NETS=$(PNR_KEEPAWAY)_nets_$$mode.txt \
+	    $(PNR_LATE_MAKE) run RUN_SCRIPT=$(PNR_FLOW_DIR)/fill_keepaway.tcl RUN_LOG_NAME_STEM=6_keepaway_$$mode; \
+	done
+	python3 $(PNR_REPO_DIR)/scripts/keepaway_shapes.py $(PNR_RESULTS)/6_final.def $(PNR_KEEPAWAY)_shapes.txt \
+	  $(foreach mode,$(PNR_FILL_KEEPAWAY_MODES),$(PNR_KEEPAWAY)_nets_$(mode).txt)
+endef
+
 pnr-gds:
 	$(PNR_LATE_MAKE) $(PNR_MERGED_GDS)
+	$(if $(PNR_FILL_KEEPAWAY_SLACK),$(pnr_keepaway))
 	die=$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(PNR_RESULTS)/6_final.def); \
 	  keepout=$$(awk '/- PLACEMENT RECT/ { print $$5 / 1000, $$6 / 1000, $$9 / 1000, $$10 / 1000; exit }' $(PNR_RESULTS)/6_final.def); \
 	  set -- $$die; \
@@ -227,7 +246,8 @@ pnr-gds:
 	  $(PNR_KLAYOUT) -r $(PNR_FLOW_DIR)/seal_ring.py -rd input=$(PNR_MERGED_GDS) -rd die_area="$$die" \
 	    -rd seal=$(PNR_RESULTS)/sealring.gds -rd output=$(PNR_SEAL_GDS) && \
 	  $(PNR_KLAYOUT) -r $(PNR_FLOW_DIR)/fill_tiles.py -rd input=$(PNR_SEAL_GDS) -rd output=$(PNR_FINAL_GDS) \
-	    -rd keepout="$$keepout" -rd report=$(PNR_WORK)/reports/ihp-sg13g2/cuanza/base/6_fill.rpt
+	    -rd keepout="$$keepout" -rd report=$(PNR_WORK)/reports/ihp-sg13g2/cuanza/base/6_fill.rpt \
+	    $(if $(PNR_FILL_KEEPAWAY_SLACK),-rd keepaway=$(PNR_KEEPAWAY)_shapes.txt -rd keepaway_band=$(PNR_FILL_KEEPAWAY_BAND))
 
 # Timing from extracted wires, one corner in each session, so that the
 # forwarded clock is timed as sign-off times it.

@@ -259,6 +259,35 @@ enables.
 Timed with the same extraction and the period raised, t19 meets every path
 at the slow corner at 10.6 ns (+0.093 ns) and misses at 10.5 ns by 0.007 ns.
 
+t21: the fill kept away from the critical wires
+  t19's routed layout, with a fill step that draws no metal fill within
+  2.0 um of the wires of any net on a setup path under 1.0 ns at the slow
+  corner (extracted routed wires without fill, func and bist), on the net's
+  own layer and the metal layers above and below it. The slack bound covers
+  the 0.84 ns that the fill took from t19's worst path, and the band keeps the
+  fill five times its drawn space from the wire. The step
+  (``flow/fill_keepaway.tcl``, ``scripts/keepaway_shapes.py``) chose 1,172
+  nets, 10,691 wire segments; the fill lost 7% of its boxes on Metal4
+  (2.760 to 2.569 mm2) and less on the others. The fill timing check, with
+  the grade's own capture constraints::
+
+       mode  corner  setup before  setup after  hold before  hold after  wire cap before  wire cap after  increase
+       func    slow         0.329        0.325        0.329       0.343        480.47 pF       552.52 pF    +15.0%
+       func    fast         3.078        3.103        0.093       0.101        377.51 pF       434.12 pF    +15.0%
+      shift    slow        16.657       15.670        0.339       0.343        480.47 pF       552.52 pF    +15.0%
+      shift    fast        23.513       23.398        0.093       0.101        377.51 pF       434.12 pF    +15.0%
+    capture    slow        17.555       16.174        0.338       0.343        480.47 pF       552.52 pF    +15.0%
+    capture    fast        23.513       23.398        0.093       0.101        377.51 pF       434.12 pF    +15.0%
+       bist    slow         0.329        0.325        0.329       0.343        480.47 pF       552.52 pF    +15.0%
+       bist    fast         3.078        3.103        0.093       0.101        377.51 pF       434.12 pF    +15.0%
+
+  Every mode passes with the fill. The same own checks as for t19 (reset
+  four-state, scan, BIST, spares, decap, TopMetal2, floorplan, fill timing)
+  passed on this GDS (SHA-256 40b6d58c...). t19's fill timing run had read the
+  85 MHz part's capture constraints for its capture mode, which let the
+  tester change the input bus at the clock edge; the check now reads the
+  grade's.
+
 Result
 ------
 

@@ -115,7 +115,8 @@ signoff-layout:
 
 # sign-off run
 # SIGNOFF OPEN exits 0 as well, so only the verdict line counts.
-# SIGNOFF_FLAGS takes --release and --record for a release run.
+# SIGNOFF_FLAGS takes --release for a release run, which compares its figures
+# with runs/signoff.csv; --record writes them, in a run of its own.
 SIGNOFF_FLAGS ?=
 
 signoff-run:

@@ -29,3 +29,18 @@ cuanza-eco,setup_slack_ns,0.339485
 cuanza-eco,synth_cells,30279
 cuanza-eco,timed_endpoints,49415
 cuanza-eco,wire_length_um,3.06011e+06
+cuanza100,bench_conflict_free_stalls,0
+cuanza100,bench_sustained_rate,1
+cuanza100,cell_area_um2,626004
+cuanza100,core_area_um2,8.99118e+06
+cuanza100,die_area_um2,1.35424e+07
+cuanza100,excepted_endpoints,870
+cuanza100,exceptions,17
+cuanza100,hold_slack_ns,0.09109
+cuanza100,max_delays_ns,65
+cuanza100,period_ns,10
+cuanza100,power_mw,142.454
+cuanza100,setup_slack_ns,0.260347
+cuanza100,synth_cells,30012
+cuanza100,timed_endpoints,49001
+cuanza100,wire_length_um,3.12645e+06

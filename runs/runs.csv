@@ -54,3 +54,5 @@ speed_grade_100 t17 with fill,fill timing,-0.463,,,,,624507
 speed_grade_100 t19,detailed route,0.260,0.000,0.091,1,,626004
 speed_grade_100 t19 with fill,fill timing,-0.507,,,,,626004
 speed_grade_100 t20 with fill,fill timing,-0.428,,,,,
+speed_grade_100 t21 with fill,fill timing,0.325,0.000,0.101,,,626004
+speed_grade_100 t21 whole run on record,whole signoff,0.260,0.000,0.091,0,0,626004

@@ -291,19 +291,27 @@ t21: the fill kept away from the critical wires
 Result
 ------
 
-The grade meets 10.0 ns in every mode and corner in the sign-off command's
-timing, which reads no fill, but not with the fill as grounded metal. Three
-different causes were fixed after the first closing layout (t13): the
-forwarded clock's balance against the fill (t14), the bank inputs' launch
-(t16 and t17) and the clock leaves of the lockup latches (t19). Each time a
-single long bank enable or address net, or the bank reads, took the fill's
-18% of wire capacitance, 50% on the worst net, and missed by 0.14 to
-0.51 ns. The bank loop has no margin left for it at 10.0 ns with this
-floorplan, so the miss stands in ``signoff/pending`` with t19's figure, and
-the fastest period that closes on the final layout with the fill is 10.6 ns
-(94.3 MHz). What has not been tried: a routing rule that keeps the bank
-enables off the fill, fill kept further from signal wires, and a register
-stage in front of the banks' inputs.
+The final layout is t21: t19's routed layout with the fill kept away from
+the critical wires. Three different causes were fixed after the first
+closing layout (t13): the forwarded clock's balance against the fill (t14),
+the bank inputs' launch (t16 and t17) and the clock leaves of the lockup
+latches (t19). Each time a single long bank enable or address net, or the
+bank reads, took the fill's 18% of wire capacitance, 50% on the worst net,
+and missed by 0.14 to 0.51 ns. The fourth fix took the fill off those wires
+(t21), which leaves them 15% more capacitance in all and keeps
++0.325 ns at the slow corner with the fill.
+
+The whole sign-off run on record, ``signoff run signoff/cuanza100.toml -j 6
+--record`` on t21 (GDS SHA-256
+``40b6d58c38e70446155fd3ab13861596a44d8cbf0f92ea83c9d3b24a1b0123f9``, layout
+of commit 4aec9b1), took 1 h 21 min (at most 25.8 GB in one process) and
+ended::
+
+  SIGNOFF PASS cuanza100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with lock 3 of 3, bench 17 of 17, slack 63 of 63, drc 3 of 3, lvs 25 of 25,
+ir 2 of 2 and routing 5 of 5 items passed; it wrote the grade's 15 figures
+to ``runs/signoff.csv`` (commit ea9fca7).
 
 =======  ==========================================  ==========  ==========  ======  ==============
 layout   change                                      setup (ns)  with fill   hold    utilization
@@ -320,6 +328,7 @@ t15      repair setup margin 0.4 ns                  +0.117      -0.445      +0.
 t16      early branch                                -0.083      -0.136      +0.091  53.4%
 t17      candidate registers skewed                  +0.352      -0.463      +0.095  53.4%
 t19      lockup latches beside their leaf            +0.260      -0.507      +0.091  53.4%
+t21      fill kept 2 um off the critical wires       +0.260      +0.325      +0.091  53.4%
 =======  ==========================================  ==========  ==========  ======  ==============
 
 Setup and hold are the sign-off command's worst over every mode and corner

@@ -228,7 +228,8 @@ into the model's loop 2a (+0.883 ns), the static drop (0.54% at 1.25 times the
 and the latency (about 14.5 cycles by the plan's breakdown) came out safe and
 have no row. The closing layout of the speed grade settles G1 to G6 by the
 runs that the last column names (100 MHz speed grade run record, attempt
-t13); G7 and G8 have no fix and stay open.
+t13), and G9 by the fill keep-away of attempt t21; G7 and G8 have no fix
+and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,17 @@ t13); G7 and G8 have no fix and stay open.
        pass by their draws; the latency check's run of seed 1 fails.
      - ``make grade100-latency`` (its ``+test=resets`` run fails, every
        other run and the latency sweep pass), listed in the README
+   * - G9
+     - Found on the layouts, not in the plan: the metal fill, drawn up to
+       0.42 um from every wire, adds 18% of wire capacitance and half on the
+       worst nets. The bank enables and addresses are single long nets from
+       the write buffer and the predictor, driven by small cells, so each
+       closing layout lost 0.14 to 0.84 ns with the fill: t19 kept +0.329 ns
+       without fill and had -0.507 ns with it, at bank 5's ``A_WEN``.
+     - high
+     - The grade's fill step keeps 2 um away from the wires of every net on
+       a setup path under 1.0 ns at the slow corner, on their layer and the
+       metal layers next to it (1,172 nets): +0.325 ns with the fill, and the
+       PDK's density rules still pass.
+     - the fill timing check of ``make signoff-100`` in every mode, and the
+       sign-off run's density rules on the grade's GDS

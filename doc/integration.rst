@@ -459,12 +459,14 @@ table unit's registers      4.05 ns                 4.79 to 6.00 ns
 ``out_clk`` leaves          after the register      after two of the delay
                             tree's delay chain      chain's six cells and a
                                                     delay cell
+metal fill                  0.42 um from every      2 um from the wires of
+                            wire                    1,172 critical nets
 ==========================  ======================  ========================
 
 The pin budgets of the section Clocks and timing at the pins hold for the
-grade with its own period. Its layout (``make grade100-layout`` at commit
-f572836, GDS SHA-256 15bad528...) has these slacks at the pins, with 5%
-derates, from the layout tool's extraction without fill:
+grade with its own period. Its final layout (``make grade100-layout`` at
+commit 4aec9b1, GDS SHA-256 40b6d58c...) has these slacks at the pins, with
+5% derates, from the layout tool's extraction without fill:
 
 ======================================  =============  ===========
 check                                   corner         slack (ns)
@@ -485,18 +487,25 @@ functional paths. In scan capture it must not change them within 8 ns after
 a rising edge of ``clk`` at the pins (``cuanza100_capture.sdc``). The scan
 procedure of the section Scan test is otherwise the same.
 
-The grade is not signed off. The sign-off command's timing, which reads no
-fill, meets 10.0 ns in every mode and corner, but the project's timing with
-the fill as grounded metal misses by 0.507 ns at the slow corner on one bank
-enable net. With the fill, the same layout meets a period of 10.6 ns
-(94.3 MHz) in the functional and BIST modes at the slow corner.
+The grade's metal fill differs from the 85 MHz part's: it keeps 2 um away
+from the wires of the 1,172 nets on setup paths within 1.0 ns of the period
+(slow corner, without fill), on their own metal layer and the layers next to
+them, and passes the PDK's density rules. With the fill as grounded metal,
+setup keeps +0.325 ns at the slow corner in the functional and BIST modes,
+where fill drawn up to those wires had cost bank 5's write enable 0.84 ns.
+The whole sign-off run on record of this layout ended SIGNOFF PASS
+(``signoff run signoff/cuanza100.toml --record``, 29 checks passed): setup
++0.260 ns and hold +0.091 ns over every mode and corner, scan shift setup
++16.821 ns, clock slew 60.8 ps and port skew 1.106 ns.
 
 On the workload at 100 MHz the grade draws 142.5 mW at the typical corner,
 100.0 mW of it in the pads, against 131.9 mW for release 2.0 at 85 MHz. The
-static drop at 1.25 times that power is 0.51% on ``VDD`` and 0.35% on
-``VSS``, and the current density 25.3% of the LEF's DC limit, against 2% and
-70% (``signoff run signoff/cuanza100.toml --only power,ir`` on the layout
-above, and the project's current density check on its results).
+static drop at that power is 0.41% on ``VDD`` and 0.28% on ``VSS`` against
+the 1.6% that 2% at 1.25 times the power allows (0.51% and 0.35% at 1.25
+times), and the current density at 1.25 times is 25.3% of the LEF's DC
+limit, against 70% (the whole run on record above, and the project's current
+density check on the results of ``signoff run signoff/cuanza100.toml --only
+power,ir`` on the same routed layout).
 
 The input bus carries at most 80 Msample/s (16-bit samples at 40 MHz DDR),
 0.80 a cycle at 100 MHz, so the grade takes every sample of the full input

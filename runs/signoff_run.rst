@@ -224,6 +224,15 @@ Pad.fR_TM2  105
 Pad.fR is a recommended rule. The markers stay as they are, since removing
 them would mean drawing the pads other than the PDK does.
 
+The run was made again on the same GDS at commit b91d62a (``make
+signoff-extra SIGNOFF_CORES=4``, alone on the machine but for lighter work),
+so that its report databases could be kept as the reference for revision 1's
+run: 5,470 s (1 h 31 min), at most 13.9 GB in one process, and the same
+verdict, ``PASS  drc  3 of 3 items passed`` with the same 1,029 uncounted
+markers. By report database, the back-end one holds the 1,029 Pad.fR
+markers of the table above and every other one (front-end, wells, density
+and the six parts of the extra deck) holds none.
+
 Earlier runs
 ------------
 

@@ -1,6 +1,9 @@
 include = ["signoff/cuanza100.limits.toml", "signoff/cuanza_chip.toml"]
 name = "cuanza100"
 design = "build/grade100/design.json"
+# the extra rules' own deck runs on one core, and beside other work it ran
+# past three hours on this die
+patience = 6
 
 [vars]
 layout = "build/grade100/pnr/results/ihp-sg13g2/cuanza/base"

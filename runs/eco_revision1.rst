@@ -227,9 +227,13 @@ Not checked
   markers where the bond pads abut their pad cells in the back-end database,
   and none in the front-end, well and density ones. The configuration now
   gives that run twice the patience. The base's run with the extra rules
-  (``make signoff-extra``) was not made again, so no list of the base's
-  extra-deck markers exists to compare with; the earlier run on release
-  1.1's GDS kept only its summary.
+  (``make signoff-extra``) was made again at commit b91d62a and its report
+  databases kept: 1,029 Pad.fR markers in the back-end one and none in any
+  other, the six parts of the extra deck included (``runs/signoff_run.rst``,
+  section The PDK's extra rules). Two later starts of ``make eco-extra``
+  beside the 100 MHz grade's sign-off runs were stopped for want of memory,
+  and at this commit no run of it had reached the end, so revision 1's
+  extra-deck markers are not compared yet.
 - The metal fill differs from the base's by a few hundred boxes on Metal2 to
   Metal5 around the new wires (Metal2 208,788 against 208,794, Metal5
   215,843 against 215,662); the layers below Metal1 are equal.

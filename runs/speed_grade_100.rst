@@ -313,6 +313,22 @@ with lock 3 of 3, bench 17 of 17, slack 63 of 63, drc 3 of 3, lvs 25 of 25,
 ir 2 of 2 and routing 5 of 5 items passed; it wrote the grade's 15 figures
 to ``runs/signoff.csv`` (commit ea9fca7).
 
+Release 3.0 stands on one call of ``make signoff-100 SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=8`` on a clean checkout of commit ea9fca7, beside the locked
+files: 2 h 14 min, at most 25.9 GB in one process. It rebuilt the GDS above
+byte for byte from the committed files (synthesis and layout in six
+minutes), and every step passed::
+
+  SIGNOFF PASS cuanza100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with lock 3 of 3 and record 17 of 17, then the own checks: reset
+four-state, scan shift through the three chains of 1,614 flops and the
+share (4,842 of 4,950 flops), BIST on the final netlist with a fault in each
+macro, spares (225.4 um worst), decap, current density (25.3% of the DC
+limit at 1.25 times, on VSS Metal1), TopMetal2, floorplan (53.4%), fill
+timing in every mode and scan capture (the table of t21, each check also
+failing on its broken input) and the strict antenna check.
+
 =======  ==========================================  ==========  ==========  ======  ==============
 layout   change                                      setup (ns)  with fill   hold    utilization
 =======  ==========================================  ==========  ==========  ======  ==============

@@ -444,7 +444,9 @@ marking only. Its RTL is release 2.0's without change. ``make views-100``
 writes its hand-off views into ``build/grade100/views``, in the same form as
 those of the section Views, with the constraints ``cuanza100_func.sdc``,
 ``cuanza100_shift.sdc``, ``cuanza100_capture.sdc`` and ``cuanza100_bist.sdc``
-(the last sources the first from its own folder).
+(the last sources the first from its own folder). For release 3.0 they were
+written from the release run of commit ea9fca7: 22 files, whose manifest
+gives the GDS SHA-256 40b6d58c... as signed off.
 
 What differs between the grades:
 

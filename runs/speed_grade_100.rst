@@ -329,6 +329,14 @@ limit at 1.25 times, on VSS Metal1), TopMetal2, floorplan (53.4%), fill
 timing in every mode and scan capture (the table of t21, each check also
 failing on its broken input) and the strict antenna check.
 
+Not run to the end: the PDK's extra DRC rules on the grade's GDS (``make
+extra-100 SIGNOFF_CORES=2``). The first start ran beside revision 1's
+extra-rules run and was stopped for want of memory after 64 minutes, the
+second after 52 minutes (the extra deck at 11.2 GB, still in its first
+hour), to leave the memory to revision 1's run. The sign-off run's own DRC
+of the grade, density included, passed (0 markers but the 1,029 uncounted
+Pad.fR at the bond pads).
+
 =======  ==========================================  ==========  ==========  ======  ==============
 layout   change                                      setup (ns)  with fill   hold    utilization
 =======  ==========================================  ==========  ==========  ======  ==============

@@ -231,9 +231,13 @@ Not checked
   databases kept: 1,029 Pad.fR markers in the back-end one and none in any
   other, the six parts of the extra deck included (``runs/signoff_run.rst``,
   section The PDK's extra rules). Two later starts of ``make eco-extra``
-  beside the 100 MHz grade's sign-off runs were stopped for want of memory,
-  and at this commit no run of it had reached the end, so revision 1's
-  extra-deck markers are not compared yet.
+  beside the 100 MHz grade's sign-off runs were stopped for want of memory.
+  A third, with two jobs (``SIGNOFF_CORES=2``), ran the extra deck as one
+  process rather than in six parts; it held up to 19.5 GB and had not ended
+  after 2 h 45 min. No run of it reached the end, so revision 1's extra-deck
+  markers are not compared yet: the run needs the machine to itself with
+  four jobs (``make eco-extra SIGNOFF_CORES=4``), and then ``make
+  eco-extra-compare``.
 - The metal fill differs from the base's by a few hundred boxes on Metal2 to
   Metal5 around the new wires (Metal2 208,788 against 208,794, Metal5
   215,843 against 215,662); the layers below Metal1 are equal.

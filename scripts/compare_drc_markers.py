@@ -3,6 +3,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -24,20 +25,34 @@ def main():
     parser.add_argument("compared", help="folder of the compared run's report databases")
     args = parser.parse_args()
 
-    names = sorted({name for folder in (args.reference, args.compared)
-                    for name in os.listdir(folder) if name.endswith(".lyrdb")})
+    # The extra rules' deck is one database, or several parts (extra0.lyrdb,
+    # extra1.lyrdb, ...) when the run splits it over its jobs: the parts of a
+    # folder are compared as one database.
+    def group(name):
+        return re.sub(r"^extra[0-9]+\.lyrdb$", "extra.lyrdb", name)
+
+    files = {}
+    for index, folder in enumerate((args.reference, args.compared)):
+        for name in os.listdir(folder):
+            if name.endswith(".lyrdb"):
+                files.setdefault(group(name), ([], []))[index].append(os.path.join(folder, name))
+    names = sorted(files)
     if not names:
         print("FAIL no report database in either folder")
         return 1
     faults = 0
     for name in names:
-        paths = [os.path.join(folder, name) for folder in (args.reference, args.compared)]
-        missing = [path for path in paths if not os.path.exists(path)]
+        parts = files[name]
+        missing = [folder for folder, found in zip((args.reference, args.compared), parts) if not found]
         if missing:
-            print("FAIL %s: missing %s" % (name, " ".join(missing)))
+            print("FAIL %s: missing in %s" % (name, " ".join(missing)))
             faults += 1
             continue
-        reference, compared = (markers(path) for path in paths)
+        reference, compared = (sum((markers(path) for path in sorted(found)), collections.Counter())
+                               for found in parts)
+        if any(len(found) > 1 for found in parts):
+            print("%s: parts %s" % (name, " / ".join(" ".join(os.path.basename(path) for path in sorted(found))
+                                                    for found in parts)))
         by_category = collections.defaultdict(lambda: [0, 0])
         for (category, _, _), count in reference.items():
             by_category[category][0] += count

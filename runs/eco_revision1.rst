@@ -215,29 +215,34 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of a954e70, 2 h 21 min) lay
 outside the locked files' folder and ran neither the base's checks nor the
 comparison of the layers below Metal1; the call above replaces it.
 
+The PDK's extra rules
+---------------------
+
+``make eco-extra SIGNOFF_CORES=2`` on revision 1's GDS (SHA-256 84e43455...)
+ended ``PASS  drc  3 of 3 items passed`` after 11,484 s (3 h 12 min, at most
+21.4 GB in one process; with two jobs the extra deck runs as one process).
+Earlier starts had ended past the deck's 180-minute time-out beside the
+release call, or were stopped for want of memory beside the 100 MHz grade's
+sign-off runs. ``make eco-extra-compare`` compared its markers with those of
+the base's run of ``make signoff-extra`` on release 1.1's GDS (commit
+b91d62a), database by database, the base's six parts of the extra deck taken
+as one::
+
+  back.lyrdb: 1029 markers in the reference, 1029 compared, 0 only in the reference, 0 only compared
+  density.lyrdb: 0 markers in the reference, 0 compared, 0 only in the reference, 0 only compared
+  extra.lyrdb: 0 markers in the reference, 0 compared, 0 only in the reference, 0 only compared
+  front.lyrdb: 0 markers in the reference, 0 compared, 0 only in the reference, 0 only compared
+  wells.lyrdb: 0 markers in the reference, 0 compared, 0 only in the reference, 0 only compared
+  marker comparison passed: 0 report database(s) differ
+
+The only markers are the same 1,029 uncounted Pad.fR markers where the PDK's
+bond pads abut their pad cells (612 on Metal2, 78 each on Metal3 to
+TopMetal1, 105 on TopMetal2), marker for marker, and none lies on the new
+metal or its fill. The same comparison fails on a copy with one marker more.
+
 Not checked
 -----------
 
-- The PDK's extra DRC rules on revision 1's GDS (``make eco-extra``, two
-  jobs, beside the release call and other work) ended in an error after
-  11,508 s: the extra rules' own deck had not finished within its 180-minute
-  time-out. Its four other report databases were written, and they hold the
-  same markers as the base's release run of the same call
-  (``scripts/compare_drc_markers.py``, marker for marker): the 1,029 Pad.fR
-  markers where the bond pads abut their pad cells in the back-end database,
-  and none in the front-end, well and density ones. The configuration now
-  gives that run twice the patience. The base's run with the extra rules
-  (``make signoff-extra``) was made again at commit b91d62a and its report
-  databases kept: 1,029 Pad.fR markers in the back-end one and none in any
-  other, the six parts of the extra deck included (``runs/signoff_run.rst``,
-  section The PDK's extra rules). Two later starts of ``make eco-extra``
-  beside the 100 MHz grade's sign-off runs were stopped for want of memory.
-  A third, with two jobs (``SIGNOFF_CORES=2``), ran the extra deck as one
-  process rather than in six parts; it held up to 19.5 GB and had not ended
-  after 2 h 45 min. No run of it reached the end, so revision 1's extra-deck
-  markers are not compared yet: the run needs the machine to itself with
-  four jobs (``make eco-extra SIGNOFF_CORES=4``), and then ``make
-  eco-extra-compare``.
 - The metal fill differs from the base's by a few hundred boxes on Metal2 to
   Metal5 around the new wires (Metal2 208,788 against 208,794, Metal5
   215,843 against 215,662); the layers below Metal1 are equal.

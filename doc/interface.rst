@@ -139,10 +139,15 @@ that falling edge. A sample with ``in_valid`` low is skipped, and so is its
 between samples, but a valid sample captured at a rising edge is written only
 at the next falling edge.
 
-The core takes one sample per ``clk`` cycle from the FIFO, and keeps up with
-the full input rate of 80 Msample/s (0.941 per ``clk`` cycle) as long as
-``out_ready`` stays high. A pair that finds the FIFO full is dropped, and
-each of its valid samples is counted in ``OVERFLOW_COUNT``.
+Without bank conflicts the core takes one sample per ``clk`` cycle from the
+FIFO, and keeps up with the full input rate of 80 Msample/s (0.941 per
+``clk`` cycle) as long as ``out_ready`` stays high. Where consecutive table
+samples update different entries of one bank, the core slows to one sample
+every two cycles, and at the full input rate the FIFO can overflow. A carry
+that resolves a run of more than about 40 pending words stalls the pipeline
+for about one cycle a word (Cuanza-HLC specification, section Buffer depths),
+with the same effect. A pair that finds the FIFO full is dropped, and each of
+its valid samples is counted in ``OVERFLOW_COUNT``.
 
 ``in_first`` marks the first sample of each line, ``s(y,0,0)``. Each line
 carries ``NZ`` bands of ``NX`` columns, band 0 first. A sample enters a frame
@@ -150,8 +155,11 @@ only after ``START`` has been accepted, the table clearing has ended
 (``TABLE_READY``) and a sample with ``in_first`` high has arrived, which
 becomes ``s(0,0,0)``. The FPGA does not need to see any of this. Samples
 before that point, and samples while no frame is active, are discarded and
-counted in ``DISCARD_COUNT``. The clearing takes 2,048 ``clk`` cycles, in
-which about 1,930 samples arrive at the full rate.
+counted in ``DISCARD_COUNT``. While no frame is active, and from an accepted
+``START`` until the frame's first sample, nothing stalls the pipeline, so
+arriving samples are read and discarded at once whatever ``out_ready`` does.
+The clearing takes 2,048 ``clk`` cycles, in which about 1,930 samples arrive
+at the full rate.
 
 Within a frame the chip counts bands, columns and lines itself. ``in_first``
 high on any other sample, or low on ``s(y,0,0)``, is counted in
@@ -200,17 +208,20 @@ after a rising edge and the master samples it at the next rising edge. In a
 read, data bit 15 is driven after the 8th rising edge, which takes the last
 address bit, and data bit ``i`` is sampled by the master at rising edge
 ``24 - i``. The data bits on ``spi_mosi`` are ignored in a read.
-``spi_miso`` is low while ``spi_cs_n`` is high and during the first eight
-bits of a transfer. In a write it carries the addressed register's value
+``spi_miso`` is low while ``spi_cs_n`` is high, during the first eight
+bits of a transfer, and from the 24th rising edge until ``spi_cs_n`` rises. In a write it carries the addressed register's value
 from before the write.
 
 A write is stored at its 24th rising edge, in flops that only ``rst_n``
 resets, and crosses to ``clk`` through a synchronizer. A configuration
 register changes 3 to 5 ``clk`` cycles after that edge. A soft reset clears
 the core 5 to 7 cycles after it, and ``START``, ``BIST_START`` and
-``CLEAR_STATUS`` act one cycle later, 6 to 8 cycles after the edge. A
-transfer with fewer than 24 rising edges writes nothing, and edges after the
-24th are ignored until ``spi_cs_n`` rises.
+``CLEAR_STATUS`` act one cycle later, 6 to 8 cycles after the edge. Cycles
+are counted in rising ``clk`` edges after the 24th rising edge of
+``spi_sclk``, the first being 1, and a status bit shows the outcome of a
+request from the edge at which it acts. A transfer with fewer than 24 rising
+edges writes nothing, and edges after the 24th are ignored until
+``spi_cs_n`` rises.
 
 The status registers and counts are read from a copy that ``clk`` refreshes
 only while ``spi_cs_n`` is high, so a read returns them as they stood 1 to 3
@@ -221,6 +232,7 @@ the transfer.
 parameter                                                    min     max
 ===========================================================  ======  ======
 ``spi_sclk`` period                                          100 ns
+``spi_sclk`` high time, low time                             50 ns
 ``spi_mosi``, ``spi_cs_n`` change after a rising edge        0 ns    45 ns
 ``spi_miso`` valid after a rising edge (10 pF)                       55 ns
 ``spi_cs_n`` fall to the first rising edge                   55 ns
@@ -321,7 +333,7 @@ accepted.
      - 15:0
      - 0
      - samples taken from the input FIFO since the last accepted ``START``,
-       bits 15:0
+       soft reset or ``rst_n``, bits 15:0
    * - 0x0E
      - ``SAMPLES_HIGH``
      - RO
@@ -334,7 +346,7 @@ accepted.
      - 15:0
      - 0
      - ``clk`` cycles with the input FIFO not empty since the last accepted
-       ``START``, bits 15:0
+       ``START``, soft reset or ``rst_n``, bits 15:0
    * - 0x10
      - ``BUSY_HIGH``
      - RO
@@ -342,9 +354,10 @@ accepted.
      - 0
      - the same count, bits 31:16
 
-A read of ``SAMPLES_LOW`` or ``BUSY_LOW`` also captures the high half, and
-a later read of ``SAMPLES_HIGH`` or ``BUSY_HIGH`` returns the captured value
-(0 after ``rst_n``), so the low half must be read first. ``SAMPLES`` counts
+Any transfer to ``SAMPLES_LOW`` or ``BUSY_LOW``, a write too, captures the
+high half at its 8th rising edge, and a later read of ``SAMPLES_HIGH`` or
+``BUSY_HIGH`` returns the captured value (0 after ``rst_n``), so the low half
+must be read first. ``SAMPLES`` counts
 discarded samples too. Both 32-bit counts wrap, after about 50 s of
 traffic.
 
@@ -425,7 +438,9 @@ stays low while a word passes from the FIFO to the bus, and rises one
 copy takes it at the next edge, 2 ``clk`` cycles after the move, and a read
 returns it as it stood 1 to 3 ``clk`` cycles after ``spi_cs_n`` fell, like
 the other bits. If no word follows, a read whose ``spi_cs_n`` falls after
-the edge at which the last word moved returns 1.
+the edge at which the last word moved returns 1. A word written into the
+output FIFO at a ``clk`` edge drives ``out_valid`` from the next edge if no
+word is on the bus.
 
 Revisions
 ~~~~~~~~~
@@ -451,7 +466,8 @@ A ``BIST_START`` is accepted only while no frame is active, the write buffer
 is empty and no BIST is running, and is otherwise refused with
 ``BIST_REFUSED``. The run tests all ten macros at once with March C- and
 takes 20,480 access cycles plus a few guard cycles, about 241 us.
-``BIST_BUSY`` then falls, ``BIST_DONE`` is set, and ``BIST_FAIL`` holds one
+``BIST_BUSY`` falls and ``BIST_DONE`` is set at the same ``clk`` edge,
+20,484 cycles after the ``BIST_START`` acts, and ``BIST_FAIL`` then holds one
 flag per macro. Input samples that arrive during a run are discarded, since
 no frame is active.
 
@@ -529,7 +545,7 @@ cleanly.
      - outcome
    * - ``START`` while a frame is active or the write buffer holds updates
      - Refused, ``START_REFUSED`` is set, and the running frame goes on
-       unchanged.
+       unchanged. The write buffer is empty before ``FRAME_ACTIVE`` falls.
    * - ``START`` after ``FRAME_ACTIVE`` has fallen, with words of the
        previous frame still in the output FIFO
      - Accepted. The new frame's words follow the previous frame's.

@@ -247,6 +247,7 @@ where the counters place it.
 
 After ``s(NY-1,NZ-1,NX-1)`` the end symbol is coded and the coder flushes. The
 frame stays active until the last word of the frame is in the output FIFO.
+The write buffer is empty before ``FRAME_ACTIVE`` falls.
 
 Input port
 ----------
@@ -256,8 +257,10 @@ Input port
 asynchronous FIFO (16 entries of two samples, Gray pointers) at the falling
 edge that takes the second one; a half without ``in_valid`` is written as
 empty and skipped by the reader. A pair that finds the FIFO full is dropped,
-and its valid samples are counted as overflow. The core reads one sample a
-cycle.
+and its valid samples are counted as overflow. Without bank conflicts the
+core reads one sample a cycle. Where consecutive table samples update
+different entries of one bank, each update waits for the bank that stage 3
+reads, and the core reads one sample every two cycles.
 
 Output port
 -----------
@@ -469,15 +472,23 @@ Buffer depths
 buffer              depth                reason
 ==================  ===================  =================================================
 input FIFO          16 entries of two    at the full DDR rate (0.941 samples a core cycle)
-                    samples              it rides out a stall of about 35 cycles; the
-                                         pipeline's own stalls last one cycle each
-write buffer        4 updates            merging keeps runs of one key from filling it,
-                                         and a stall lets every bank drain
+                    samples              it rides out a stall of about 35 cycles. Bank
+                                         conflicts, which halve the core's rate, and a
+                                         carry through a long run (below) can overflow it
+write buffer        4 updates            merging keeps runs of one key from filling it.
+                                         Each bank takes one entry a cycle, so updates to
+                                         different entries of one bank fill it, and it
+                                         then stalls every other cycle
 output FIFO         8 words              covers the output register and one cycle of pop
                                          lag, and leaves about six words for gaps in
                                          ``out_ready``
-packer segments     4                    a carry through a run of pending words is sent
-                                         while new words keep arriving
+packer segments     4                    a resolved run of pending words leaves one word
+                                         a cycle, while the segments and the 80-bit
+                                         buffer take the new words. At the full input rate
+                                         and up to 28 bits a sample, they and the input
+                                         FIFO absorb a run of up to about 40 words, and a
+                                         longer run stalls the pipeline about a cycle a
+                                         word
 ==================  ===================  =================================================
 
 Power grid

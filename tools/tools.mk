@@ -4,14 +4,15 @@ SIM := poppy sim
 PYTHON ?= python3
 
 SYN_DIR := build/syn
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN ?= design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SYNTH_SDC := constraints/cuanza_func.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 .PHONY: synth equiv equiv-placed FORCE
 
 # content stamps: a stamp is rewritten only when the hash of its inputs changes
-$(SYN_DIR)/synth.inputs: FORCE
+$(SYN_DIR)/synth.inputs: $(DESIGN) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS)
 
 $(SYN_DIR)/cuanza_chip.v: $(SYN_DIR)/synth.inputs

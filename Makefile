@@ -2,6 +2,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/cuanza.toml
 
+# the 85 MHz part is laid out from revision 2's patched sources
+DESIGN := build/revision2/design.json
+export DESIGN
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
@@ -24,13 +28,14 @@ vectors-check:
 # testbench, its mutants and coverage, the sign-off checks that need only the sources
 SIGNOFF_CORES ?= 6
 
-bench:
+bench: revision2-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-bench
 
 # latency from a sample's in_clk edge to its residual class, with the
 # monitor bound into the core, over a sweep of the in_clk phase
-latency:
-	$(MAKE) --no-print-directory -f tests/latency/Makefile latency
+latency: revision2-src
+	$(MAKE) --no-print-directory -f tests/latency/Makefile latency LATENCY_RTL=$(REV2_SRC)/rtl LATENCY_TB=$(REV2_SRC)/tb \
+	  LATENCY_DESIGN=$(REV2_DESIGN)
 
 # layout
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
@@ -51,7 +56,7 @@ checks-bad:
 	$(MAKE) -f flow/flow.mk pnr-check-bad-floorplan pnr-check-bad-place PNR_PLACED=$(PLACED_DEF)
 
 # every step runs, so that one failure does not hide the next
-CI_STEPS = test-model bench eco-bench grade100-bench latency synth equiv ci-place equiv-placed early-place checks-bad \
+CI_STEPS = test-model bench grade100-bench latency synth equiv ci-place equiv-placed early-place checks-bad \
   grade100-equiv grade100-place grade100-equiv-placed grade100-early-place
 
 ci:
@@ -84,14 +89,8 @@ SIGNOFF_BUILD = synth signoff-layout
 SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
   signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
 
-# the base and then revision 1, each of whose checks runs, but nothing is
-# judged once its build fails
-signoff:
-	@base=0; eco=0; \
-	$(MAKE) --no-print-directory signoff-base || base=1; \
-	$(MAKE) --no-print-directory signoff-eco || eco=1; \
-	echo "signoff: base $$([ $$base = 0 ] && echo passed || echo failed), revision 1 $$([ $$eco = 0 ] && echo passed || echo failed)"; \
-	[ $$base = 0 ] && [ $$eco = 0 ]
+# each check runs, but nothing is judged once the build fails
+signoff: signoff-base
 
 signoff-base:
 	@summary=$(SIGNOFF_CHECKS)/summary.txt; \

@@ -20,6 +20,28 @@ $(ECO_DESIGN): $(ECO_DIR)/src.inputs
 
 eco-src: $(ECO_DESIGN)
 
+# revision 2: revision 1's patched sources with the second patch, which the
+# 85 MHz part and the speed grade are laid out from in full
+REV2_DIR := build/revision2
+REV2_SRC := $(REV2_DIR)/src
+REV2_PATCH := eco/revision2.patch
+REV2_DESIGN := $(REV2_DIR)/design.json
+
+.PHONY: revision2-src
+
+$(REV2_DIR)/src.inputs: $(ECO_DESIGN) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_DIR)/src.inputs $(REV2_PATCH) scripts/eco_design.py
+
+$(REV2_DESIGN): $(REV2_DIR)/src.inputs
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,rtl tb model design.json) $(REV2_SRC)/
+	patch -d $(REV2_SRC) -p1 --quiet --no-backup-if-mismatch < $(REV2_PATCH)
+	$(PYTHON) scripts/eco_design.py $(REV2_SRC)/design.json $(REV2_SRC) > $@.part
+	mv $@.part $@
+
+revision2-src: $(REV2_DESIGN)
+
 # the patched sources synthesized, as the reference of the change
 ECO_SYN_DIR := $(ECO_DIR)/syn
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')

@@ -100,7 +100,11 @@ if { [dict size $flops] == 0 } {
 
 # synchronizers
 # A synchronizer's first stage is followed in its chain by its own second
-# stage, so that no chain ends on it and it feeds no other flop.
+# stage, so that no chain ends on it and it feeds no other flop. The stages
+# of the input FIFO's read pointer synchronizer take opposite in_clk edges,
+# so the pair goes with its first stage's domain, and the second stage takes
+# the first one's bit without a lockup latch: in test mode both are clocked
+# on the same edge, the first one later through the write clock mux.
 set follower {}
 set leader {}
 dict for {name domain} $flops {
@@ -117,8 +121,8 @@ dict for {name domain} $flops {
   if { $second == "NULL" || ![dict exists $flops $second] } {
     error "synchronizer stage $name drives no second stage"
   }
-  if { [dict get $flops $second] != $domain } {
-    error "synchronizer stages $name and $second lie in different domains"
+  if { [regsub {_inverted$} [dict get $flops $second] {}] != [regsub {_inverted$} $domain {}] } {
+    error "synchronizer stages $name and $second lie in the domains of different clocks"
   }
   dict set follower $name $second
   dict set leader $second $name
@@ -187,7 +191,11 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     # It is transparent while the clock of the flop before it is low, so the
     # next domain takes the bit that was launched one edge earlier, whatever
     # the skew between the two trees.
-    if { $previous != "NULL" && [dict get $flops [$previous getName]] != $domain } {
+    set pair 0
+    if { $previous != "NULL" && [dict exists $follower [$previous getName]] } {
+      set pair [expr { [dict get $follower [$previous getName]] == $name }]
+    }
+    if { $previous != "NULL" && !$pair && [dict get $flops [$previous getName]] != $domain } {
       set latch_name scan_lockup_${i}_$chain_lockups
       lassign [$previous getLocation] x y
       set latch [odb::dbInst_create $block $lockup_master $latch_name]

@@ -12,16 +12,16 @@ G100_FUNC_SDC := $(G100_SDC_PREFIX)func.sdc
 .PHONY: grade100-src grade100-synth grade100-equiv grade100-equiv-placed grade100-bench grade100-latency
 
 # sources
-# A copy of revision 1's patched sources, with the grade's own patch where
-# there is one. The stamp takes revision 1's stamp, which hashes every source.
-$(G100_DIR)/src.inputs: $(ECO_DESIGN) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_DIR)/src.inputs $(wildcard $(G100_PATCH)) scripts/eco_design.py \
+# A copy of revision 2's patched sources, with the grade's own patch where
+# there is one. The stamp takes revision 2's stamp, which hashes every source.
+$(G100_DIR)/src.inputs: $(REV2_DESIGN) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(REV2_DIR)/src.inputs $(wildcard $(G100_PATCH)) scripts/eco_design.py \
 	  scripts/grade_design.py
 
 $(G100_DESIGN): $(G100_DIR)/src.inputs
 	rm -rf $(G100_SRC)
 	mkdir -p $(G100_SRC)
-	cp -r $(addprefix $(ECO_SRC)/,rtl tb model design.json) $(G100_SRC)/
+	cp -r $(addprefix $(REV2_SRC)/,rtl tb model design.json) $(G100_SRC)/
 	if [ -f $(G100_PATCH) ]; then patch -d $(G100_SRC) -p1 --quiet --no-backup-if-mismatch < $(G100_PATCH); fi
 	$(PYTHON) scripts/eco_design.py $(G100_SRC)/design.json $(G100_SRC) > $(G100_DIR)/design_copy.json
 	$(PYTHON) scripts/grade_design.py $(G100_DIR)/design_copy.json --clock clk=$(G100_PERIOD) \

@@ -31,10 +31,13 @@ LIBERTY = [
 ]
 
 
-def rtl_sources(work, mutation):
-    files = [REPO / name for name in json.loads((REPO / "design.json").read_text())["files"]]
+def rtl_sources(design, work, mutation):
+    files = [REPO / name for name in json.loads((REPO / design).read_text())["files"]]
     if mutation:
-        target = REPO / mutation["file"]
+        matches = [name for name in files if name.as_posix().endswith("/" + mutation["file"])]
+        if len(matches) != 1:
+            sys.exit(f"mutation file {mutation['file']} is not one of the design's sources")
+        target = matches[0]
         text = target.read_text()
         if mutation["find"] not in text:
             sys.exit(f"mutation does not apply to {mutation['file']}")
@@ -71,6 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description="four-state reset check of cuanza_chip")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist; the RTL when left out")
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design description of the RTL")
     parser.add_argument("--mutation", type=Path, help="a bad design that the check must fail on")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -84,7 +88,7 @@ def main():
     if args.netlist:
         design = netlist_sources(args.netlist, work, mutation.get("netlist"))
     else:
-        design = rtl_sources(work, mutation.get("rtl"))
+        design = rtl_sources(args.design, work, mutation.get("rtl"))
 
     command = [str(SIMULATOR), "reset_xcheck_tb", str(args.seed), *map(str, MODELS), *map(str, design),
                str(BENCH / "reset_xcheck_tb.sv")]

@@ -1,6 +1,6 @@
 include = "signoff/cuanza_layout.toml"
 name = "cuanza"
-design = "design.json"
+design = "build/revision2/design.json"
 
 [vars]
 layout = "build/pnr/results/ihp-sg13g2/cuanza/base"

@@ -6,7 +6,7 @@ XCHECK_NETLISTS ?= $(SYN_DIR)/cuanza_chip.v
 XCHECK_SOURCES = scripts/reset_xcheck.py scripts/physical_cells.py tools/four_state_sim.sh tests/xcheck/reset_xcheck_tb.sv \
 	$(RTL_FILES)
 XCHECK_BAD = tests/xcheck/flop_without_reset.json
-XCHECK_RUN = $(PYTHON) scripts/reset_xcheck.py
+XCHECK_RUN = $(PYTHON) scripts/reset_xcheck.py --design $(DESIGN)
 
 .PHONY: xcheck xcheck_bad
 

@@ -13,9 +13,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test straps
-# test mode puts clk on every domain through the clock muxes and opens the clock gates, and scan enable low lets each flop capture its functional input
+# test mode puts clk on every domain through the clock muxes and opens the clock gates. scan_en is left free: the tester
+# lowers it for a capture and raises it again within its budget, so its paths to the scan flops are timed like the
+# other tester inputs, and both the shift and the functional path of each flop are timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -23,7 +24,7 @@ set_load 10.0 [all_outputs]
 
 # tester
 set tester_budget [expr {0.4 * $test_period}]
-set tester_inputs [get_ports {rst_n in_data[*] in_valid in_first spi_cs_n spi_mosi scan_in[*]}]
+set tester_inputs [get_ports {rst_n scan_en in_data[*] in_valid in_first spi_cs_n spi_mosi scan_in[*]}]
 set tester_outputs [get_ports {out_data[*] out_valid spi_miso scan_out[*]}]
 set_input_delay -clock clk -max $tester_budget $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs

@@ -33,10 +33,10 @@ close $handle
 report_worst_slack -min -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 
-proc reset_slack { } {
-  set paths [find_timing_paths -path_delay min -from [get_ports rst_n] -group_path_count 1]
+proc port_hold_slack { port } {
+  set paths [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 1]
   if { [llength $paths] == 0 } {
-    error "no timing path from rst_n"
+    error "no timing path from $port"
   }
   return [get_property [lindex $paths 0] slack]
 }
@@ -57,39 +57,71 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set cells_before [$inst getName] 1
 }
 
-# reset delay
+# pad delays
 # rst_n reaches the synchronizers, and in test mode every register through
-# the bypass muxes, so its removal checks are met by delay cells right after
-# its pad, ahead of the whole reset tree.
+# the bypass muxes, and scan_en reaches every scan flop. Both change as soon
+# as the clock edge at the pins, so their hold checks are met by delay cells
+# right after the pad, ahead of the whole tree.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pad_pin [pad_output $block rst_n]
-set pad_box [$pad_pin getBBox]
-set delay_x [expr { double([$pad_box xMin] + [$pad_box xMax]) / 2 / $dbu }]
-set core_y [[$block getCoreArea] yMin]
-set delay_cells 0
-set slack [reset_slack]
-set handle [open $report a]
-puts $handle [format "reset removal slack before %.3f ns" $slack]
-close $handle
-while { $slack < $margin } {
-  if { $delay_cells >= 16 } {
-    error [format "reset removal slack stays at %.3f ns after %d delay cells" $slack $delay_cells]
+
+proc delay_after_pad { block port name margin report } {
+  set pad_pin [pad_output $block $port]
+  set pad_box [$pad_pin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  set delay_x [expr { double([$pad_box xMin] + [$pad_box xMax]) / 2 / $dbu }]
+  set delay_cells 0
+  set slack [port_hold_slack $port]
+  set handle [open $report a]
+  puts $handle [format "%s hold slack before %.3f ns" $port $slack]
+  close $handle
+  while { $slack < $margin } {
+    if { $delay_cells >= 16 } {
+      error [format "%s hold slack stays at %.3f ns after %d delay cells" $port $slack $delay_cells]
+    }
+    set delay_y [expr { double($core_y + (2 + $delay_cells) * $row_height) / $dbu }]
+    set net [$pad_pin getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(RESET_DELAY_CELL) \
+      -location [list $delay_x $delay_y] -buffer_name $name -net_name $name
+    incr delay_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set slack [port_hold_slack $port]
+    puts [format "%s hold slack %.3f ns after %d delay cells" $port $slack $delay_cells]
   }
-  set delay_y [expr { double($core_y + (2 + $delay_cells) * $row_height) / $dbu }]
-  set net [$pad_pin getNet]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(RESET_DELAY_CELL) -location [list $delay_x $delay_y] \
-    -buffer_name reset_delay -net_name reset_delay
-  incr delay_cells
-  detailed_placement
-  estimate_parasitics -placement
-  set slack [reset_slack]
-  puts [format "reset removal slack %.3f ns after %d delay cells" $slack $delay_cells]
+  set handle [open $report a]
+  puts $handle [format "%s hold slack %.3f ns with %d delay cells" $port $slack $delay_cells]
+  close $handle
 }
-set handle [open $report a]
-puts $handle [format "reset removal slack %.3f ns with %d delay cells" $slack $delay_cells]
-close $handle
+
+delay_after_pad $block rst_n reset_delay $margin $report
+delay_after_pad $block scan_en scan_enable_delay $margin $report
+
+# scan output gates
+# After a capture the tester raises scan_en and reads the first bit of the
+# unload before the next edge, so each gate takes scan_en from its pad, ahead
+# of the delay cells, and moves next to its output pad.
+set scan_enable [[pad_output $block scan_en] getNet]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { ![string match scan_out_gate_* [$inst getName]] } {
+    continue
+  }
+  [$inst findITerm B] disconnect
+  [$inst findITerm B] connect $scan_enable
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      set pad_box [[$iterm getInst] getBBox]
+      set x [expr { min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+      set y [expr { min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # hold repair
 # Setup keeps its shift-mode margin of zero here. The functional setup
@@ -145,5 +177,6 @@ report_worst_slack -max -digits 3 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -from [get_ports rst_n] -digits 3 >> $report
+report_checks -path_delay min -from [get_ports scan_en] -digits 3 >> $report
 
 write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb

@@ -6,6 +6,11 @@ CONFIG := signoff/cuanza.toml
 DESIGN := build/revision2/design.json
 export DESIGN
 
+# The functional constraints state the flow's bank clock advance until the
+# tree is built, so synthesis and the sign-off runs get it as well.
+BANK_CLOCK_ADVANCE ?= $(shell sed -n 's/^export BANK_CLOCK_ADVANCE = //p' flow/config.mk)
+export BANK_CLOCK_ADVANCE
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk

@@ -80,10 +80,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_max_delay [expr {45.0 + $crossing_bound}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # bank clock branch
-# The bank clocks are planned to arrive at least 2.3 ns ahead of the table
-# unit's registers. Until the tree is built that branch is ideal, so the
-# advance is stated here; the propagated clock replaces it afterwards.
+# The bank clocks arrive ahead of the table unit's registers by the advance
+# that the flow's BANK_CLOCK_ADVANCE sets and the tree builder meets. Until the
+# tree is built that branch is ideal, so the same advance is stated here; the
+# propagated clock replaces it afterwards.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set bank_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *]
-  set_clock_latency -2.3 [get_pins -of_objects $bank_macros -filter "name == A_CLK || name == A_BIST_CLK"]
+  set_clock_latency [expr {-$::env(BANK_CLOCK_ADVANCE)}] \
+    [get_pins -of_objects $bank_macros -filter "name == A_CLK || name == A_BIST_CLK"]
 }

@@ -33,7 +33,9 @@ grade100-src: $(G100_DESIGN)
 # synthesis and its equivalence proof against the grade's rtl
 G100_SYN_DIR := $(G100_DIR)/syn
 G100_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(G100_DESIGN)"))["files"]))')
-G100_SYNTH = SYN_DIR=$(G100_SYN_DIR) RTL_FILES="$(G100_RTL_FILES)" SYNTH_SDC=$(G100_FUNC_SDC)
+G100_BANK_CLOCK_ADVANCE := $(shell sed -n 's/^export BANK_CLOCK_ADVANCE = //p' flow/config100.mk)
+G100_SYNTH = SYN_DIR=$(G100_SYN_DIR) RTL_FILES="$(G100_RTL_FILES)" SYNTH_SDC=$(G100_FUNC_SDC) \
+  BANK_CLOCK_ADVANCE=$(G100_BANK_CLOCK_ADVANCE)
 
 grade100-synth: grade100-src
 	$(MAKE) --no-print-directory $(G100_SYNTH) $(G100_SYN_DIR)/cuanza_chip.v
@@ -91,7 +93,8 @@ grade100-equiv-placed: grade100-equiv
 	$(MAKE) --no-print-directory $(G100_SYNTH) PLACED_NETLIST=$(G100_RESULTS)/3_place.v equiv-placed
 
 grade100-early-place:
-	$(SIGNOFF) run $(G100_CONFIG) --early $(G100_RESULTS)/3_place.def --out $(G100_DIR)/signoff-early-place
+	BANK_CLOCK_ADVANCE=$(G100_BANK_CLOCK_ADVANCE) $(SIGNOFF) run $(G100_CONFIG) --early $(G100_RESULTS)/3_place.def \
+	  --out $(G100_DIR)/signoff-early-place
 
 # sign-off of the grade
 # The base's own checks run on the grade's layout from a sub-make whose
@@ -100,7 +103,7 @@ grade100-early-place:
 G100_SIGNOFF_CHECKS := $(G100_DIR)/signoff-checks
 G100_OVERRIDES = PNR_WORK=$(G100_PNR) PNR_CONFIG=$(G100_FLOW_CONFIG) CONFIG=$(G100_CONFIG) \
   SIGNOFF_OUT=$(G100_DIR)/signoff SIGNOFF_CHECKS=$(G100_SIGNOFF_CHECKS) \
-  FILL_TIMING_SDC_PREFIX=$(abspath $(G100_SDC_PREFIX))
+  FILL_TIMING_SDC_PREFIX=$(abspath $(G100_SDC_PREFIX)) BANK_CLOCK_ADVANCE=$(G100_BANK_CLOCK_ADVANCE)
 G100_BUILD = grade100-synth grade100-layout
 G100_CHECKS = $(filter-out $(SIGNOFF_BUILD),$(SIGNOFF_STEPS))
 

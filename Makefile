@@ -18,7 +18,7 @@ include grade100/grade100.mk
 
 .PHONY: all test-model vectors-check bench latency early-synth early-place floorplan-check checks-bad ci place signoff signoff-base clean
 .PHONY: signoff-layout signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap signoff-density
-.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-extra views views-pin-list
+.PHONY: signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-spi-race signoff-extra views views-pin-list
 
 all: place
 
@@ -92,7 +92,7 @@ BLOCKED_DEF = $(SIGNOFF_CHECKS)/6_final_blocked.def
 
 SIGNOFF_BUILD = synth signoff-layout
 SIGNOFF_STEPS = $(SIGNOFF_BUILD) signoff-run signoff-xcheck signoff-scan signoff-bist signoff-spares signoff-decap \
-  signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-antenna
+  signoff-density signoff-topmetal2 signoff-floorplan signoff-fill-timing signoff-spi-race signoff-antenna
 
 # each check runs, but nothing is judged once the build fails
 signoff: signoff-base
@@ -195,6 +195,13 @@ signoff-floorplan: $(BLOCKED_DEF)
 signoff-fill-timing:
 	$(MAKE) --no-print-directory -f flow/fill_timing.mk fill-timing fill-timing-bad \
 	  FILL_TIMING_LAYOUT=$(PNR_RESULTS) FILL_TIMING_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/fill_timing
+
+# hold of an spi write against spi_cs_n rising with its last edge, timed
+# through the clear arcs on the extraction of the fill timing
+signoff-spi-race:
+	$(MAKE) --no-print-directory -f flow/spi_write_race.mk spi-write-race spi-write-race-bad \
+	  FILL_TIMING_LAYOUT=$(PNR_RESULTS) FILL_TIMING_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/fill_timing \
+	  SPI_RACE_DIR=$(CURDIR)/$(SIGNOFF_CHECKS)/spi_write_race
 
 # antennas, counting a diode only from the metal that joins it to the gate
 ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc

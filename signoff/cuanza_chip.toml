@@ -77,8 +77,8 @@ reason = "the spi write request toggles once a write"
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n"]
-to = ["u_core.u_spi.*"]
-reason = "spi_cs_n holds the spi shift register in reset, and spi_sclk is idle while spi_cs_n moves"
+to = ["u_core.u_spi.shift*", "u_core.u_spi.bit_count*", "u_core.u_spi.read_shift*"]
+reason = "spi_cs_n clears the spi shift register, bit count and read data between transfers; it falls at least 55 ns before the first spi_sclk edge, and its rise, no sooner than the 24th edge, ends the transfer, whose last values the write hold flops take at that edge, a race that the project's spi write race check times through the clear arcs"
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n"]

@@ -220,7 +220,9 @@ pnr-final: pnr-route
 # With PNR_FILL_KEEPAWAY_SLACK set, the fill keeps PNR_FILL_KEEPAWAY_BAND um
 # away from the wires of every net on a setup path under that slack (slow
 # corner, routed wires without fill) in one of PNR_FILL_KEEPAWAY_MODES.
-PNR_FILL_KEEPAWAY_SLACK ?=
+# Drawn up to them, fill took 0.13 ns from the 85 MHz part's worst path and
+# 0.84 ns from the speed grade's.
+PNR_FILL_KEEPAWAY_SLACK ?= 1.0
 PNR_FILL_KEEPAWAY_MODES ?= func bist
 PNR_FILL_KEEPAWAY_BAND ?= 2.0
 PNR_KEEPAWAY = $(PNR_REPORTS)/6_keepaway

@@ -102,9 +102,10 @@ if { [dict size $flops] == 0 } {
 # A synchronizer's first stage is followed in its chain by its own second
 # stage, so that no chain ends on it and it feeds no other flop. The stages
 # of the input FIFO's read pointer synchronizer take opposite in_clk edges,
-# so the pair goes with its first stage's domain, and the second stage takes
-# the first one's bit without a lockup latch: in test mode both are clocked
-# on the same edge, the first one later through the write clock mux.
+# so the pair goes with its second stage's domain, whose lockup latch before
+# it is transparent while that clock is low, and the second stage takes the
+# first one's bit without a latch: in test mode both are clocked on the same
+# edge, the first one later through the write clock mux.
 set follower {}
 set leader {}
 dict for {name domain} $flops {
@@ -146,6 +147,7 @@ dict for {name domain} $flops {
   set members [list $name]
   if { [dict exists $follower $name] } {
     lappend members [dict get $follower $name]
+    set domain [dict get $flops [dict get $follower $name]]
   }
   lappend units [list [dict get $domain_size $domain] $domain $strip $key $members]
 }

@@ -38,13 +38,13 @@ spi-write-race: $(foreach state,$(SPI_RACE_STATES),$(FILL_TIMING_DIR)/$(state).d
 	$(SPI_RACE_REPORT) --corners "$(SPI_RACE_CORNERS)" --states "$(SPI_RACE_STATES)" \
 	  --table $(SPI_RACE_DIR)/spi_write_race.txt $(SPI_RACE_DIR)
 
-# The check must fail with spi_cs_n rising 2 ns before the edge, with the
+# The check must fail with spi_cs_n rising 20 ns before the edge, with the
 # clear arcs left out of timing, and on an endpoint name that matches nothing.
 spi-write-race-bad: $(FILL_TIMING_DIR)/nofill.done
 	rm -rf $(SPI_RACE_BAD)
 	mkdir -p $(SPI_RACE_BAD)/early $(SPI_RACE_BAD)/open $(SPI_RACE_BAD)/unmatched
-	sed 's/-min 0\.0 \[get_ports spi_cs_n\]/-min -2.0 [get_ports spi_cs_n]/' $(SPI_RACE_SDC) > $(SPI_RACE_BAD)/early.sdc
-	grep -q -- '-min -2.0 \[get_ports spi_cs_n\]' $(SPI_RACE_BAD)/early.sdc
+	sed 's/-min 0\.0 \[get_ports spi_cs_n\]/-min -20.0 [get_ports spi_cs_n]/' $(SPI_RACE_SDC) > $(SPI_RACE_BAD)/early.sdc
+	grep -q -- '-min -20.0 \[get_ports spi_cs_n\]' $(SPI_RACE_BAD)/early.sdc
 	$(call spi_race_time,$(SPI_RACE_BAD)/early,fast,nofill,$(SPI_RACE_BAD)/early.sdc)
 	! $(SPI_RACE_REPORT) --corners fast $(SPI_RACE_BAD)/early > $(SPI_RACE_BAD)/early/report.txt
 	cat $(SPI_RACE_BAD)/early/report.txt

@@ -101,6 +101,10 @@ proc reorder_gate_net { last units latch } {
   set best_distance 0
   set latch_center [reorder_center $latch]
   foreach flop [concat {*}$units] {
+    # a synchronizer's first stage can take the other edge of the clock
+    if { [reorder_is_first_stage [$flop getName]] } {
+      continue
+    }
     set net [[$flop findITerm CLK] getNet]
     if { [llength [$net getITerms]] > $limit } {
       continue

@@ -369,3 +369,69 @@ and stay open.
        PDK's density rules still pass.
      - the fill timing check of ``make signoff-100`` in every mode, and the
        sign-off run's density rules on the grade's GDS
+
+Revision 2
+----------
+
+Revision 2 mends four faults of the released parts. The 85 MHz part and the
+speed grade take the same mend of the input FIFO and are each laid out in
+full from revision 2's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``out_ready`` low the input FIFO stands at 15 or 16 pairs when
+       ``in_clk`` stops for 20 us, and the core then empties it. The write
+       side compared with a two-flop copy of the read pointer that only
+       ``in_clk``'s falling edges refresh, so the first two pairs after the
+       restart met the FIFO as it stood at the stop: 2 or 3 samples were
+       dropped and counted, and the frame ended only after as many more.
+       After a soft reset in an overflow the copy followed the flush two
+       edges late, and 5 to 9 samples were counted in ``OVERFLOW_COUNT``
+       after the clear.
+     - high
+     - The read pointer is synchronized in two stages on opposite edges, so
+       a pair compares with the pointer of one ``in_clk`` period earlier.
+       The first pair after a stop has no two edges behind it, so the
+       interface asks the source to send it empty. The flush steps from the
+       soft reset's own edge, and drops that reach the core in the 2,047
+       cycles after it, or in its own cycle, are not counted.
+     - ``+test=overflow`` (restarts after stops at either level at 14 to 16
+       pairs and after an overflow, soft resets at eight phases of
+       ``in_clk`` and with a slow ``in_clk``), which fails on revision 1
+   * - R2
+     - The interface gives ``scan_en`` an input delay of 0 to 40% of the
+       period, and the tester lowers it between shifts for a capture, but
+       every mode held it by case analysis. In shift the register clock
+       reaches the flops 4 to 4.7 ns after the ``clk`` pin, so a ``scan_en``
+       change right after an edge could reach the scan flops near its pad
+       first.
+     - high
+     - The shift and capture constraints time ``scan_en`` as a tester input.
+       Delay cells after its pad meet its hold checks, and the scan output
+       gates take it ahead of them.
+     - the sign-off command's shift mode, in which ``scan_en`` is free
+   * - R3
+     - ``spi_cs_n`` may rise 0 ns after the 24th edge of a write. It clears
+       the shift register and bit count, from which the write hold flops
+       and their clock gate's enable take the write at that edge, and the
+       sign-off timing does not time through clear pins.
+     - medium
+     - None in the RTL: the race is timed through the clear arcs at both
+       corners, and the hold flops keep positive slack.
+     - the SPI write race check of ``make signoff`` and ``make signoff-100``
+   * - R4
+     - The grade's functional constraints stated a 2.3 ns ideal bank clock
+       advance before the tree, while the grade's tree builds 3.4 ns, so
+       placement and the repairs before the tree gave the bank inputs 1.1 ns
+       that the tree takes back.
+     - medium
+     - The constraints take the advance from the flow's setting.
+     - the grade's placement and tree reports (``runs/revision2.rst``)

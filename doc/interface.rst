@@ -9,9 +9,9 @@ the memory BIST. The core clock, the reset and the test pins are also on the
 south side. The function behind these ports is defined bit-exactly in the
 specification.
 
-This description is of revision 1, which adds a ``REVISION`` register and
-the ``OUTPUT_IDLE`` status bit to the base silicon. Revision 1 is a
-metal-only change of release 1.1.
+This description is of revision 2. Revision 1 added a ``REVISION`` register
+and the ``OUTPUT_IDLE`` status bit to the base silicon, and revision 2 changes
+how the input FIFO sees the core's reads (section Revisions).
 
 Clocks
 ------
@@ -137,7 +137,12 @@ falling edge form a pair, which is written into the input FIFO (16 pairs) at
 that falling edge. A sample with ``in_valid`` low is skipped, and so is its
 ``in_first``. A pair with no valid sample is not written. ``in_clk`` may stop
 between samples, but a valid sample captured at a rising edge is written only
-at the next falling edge.
+at the next falling edge. The FIFO sees the core's reads through a
+synchronizer that ``in_clk`` itself clocks, so the first pair written at a
+falling edge after a stop of ``in_clk`` is checked against the FIFO as it
+stood before the stop. A source that must lose nothing across a stop sends
+that pair with ``in_valid`` low at both its edges, which after a stop at the
+high level means the rising edge before the stop.
 
 Without bank conflicts the core takes one sample per ``clk`` cycle from the
 FIFO, and keeps up with the full input rate of 80 Msample/s (0.941 per
@@ -185,8 +190,9 @@ decoding it or by its word count.
 
 While ``out_ready`` is low the output FIFO fills and then the whole pipeline
 stalls, but the FPGA keeps sending. The input FIFO and its head register
-hold 33 samples, which at the full input rate is a stall of about 35 cycles
-from empty. Further samples are dropped and counted as overflow.
+hold 33 samples, or 32 while the head register holds the first sample of a
+pair, which at the full input rate is a stall of about 35 cycles from empty.
+Further samples are dropped and counted as overflow.
 
 SPI
 ---
@@ -294,7 +300,7 @@ accepted.
      - ``REVISION``
      - RO
      - 15:0
-     - 0x0001
+     - 0x0002
      - silicon revision
    * - 0x08
      - ``STATUS``
@@ -446,18 +452,24 @@ Revisions
 ~~~~~~~~~
 
 The base silicon (release 1.x) has neither ``REVISION`` nor ``OUTPUT_IDLE``.
-Address 0x05 is unused there and reads 0, so software tells the two apart by
-reading it:
+Address 0x05 is unused there and reads 0, so software tells the revisions
+apart by reading it:
 
 ============  =====================  =====================
 silicon       ``REVISION`` (0x05)    ``STATUS`` bit 10
 ============  =====================  =====================
 base          0x0000                 0
 revision 1    0x0001                 ``OUTPUT_IDLE``
+revision 2    0x0002                 ``OUTPUT_IDLE``
 ============  =====================  =====================
 
-Everything else in this description applies to both, with ``STATUS``
-resetting to 0 in the base.
+Before revision 2 the input FIFO compared each pair with the core's reads as
+they stood two falling edges of ``in_clk`` earlier. There the first two
+pairs after a stop of ``in_clk`` are checked against the FIFO as it stood
+before the stop, and samples that meet a full FIFO around a soft reset can
+be counted in ``OVERFLOW_COUNT`` after it. Everything else in this
+description applies to all three, with ``STATUS`` resetting to 0 in the
+base.
 
 Memory BIST
 -----------
@@ -516,6 +528,12 @@ SPI slave, ``BIST_FAIL`` and a running BIST. It empties the input FIFO from
 the read side while capture goes on. The samples in the FIFO are dropped
 uncounted, except up to 4 that are still in the crossing, which are
 discarded and counted like the samples that follow, since no frame is active.
+A pair that meets a full FIFO before the write side sees the first step of
+the emptying is dropped uncounted too. Together these move at most 4 samples
+across the clear, so ``DISCARD_COUNT`` after a soft reset is within 4 of the
+samples that arrived after it, and none of them is counted in
+``OVERFLOW_COUNT`` as long as the ``in_clk`` period is under 20 us and a
+stop is ended as section Input bus asks.
 It ends an active frame without flushing it and drops ``out_valid`` even if a
 word is waiting, so the receiver must discard the partial frame.
 

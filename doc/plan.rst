@@ -257,7 +257,13 @@ Input port
 asynchronous FIFO (16 entries of two samples, Gray pointers) at the falling
 edge that takes the second one; a half without ``in_valid`` is written as
 empty and skipped by the reader. A pair that finds the FIFO full is dropped,
-and its valid samples are counted as overflow. Without bank conflicts the
+and its valid samples are counted as overflow. The write side sees the read
+pointer through two flops, the first at a falling edge of ``in_clk`` and the
+second at the next rising edge, so the falling edge that writes a pair
+compares with the pointer of one ``in_clk`` period earlier. A synchronizer
+needs two edges, so after a stop of ``in_clk`` the first pair is compared
+with the pointer of before the stop, and the source keeps that pair empty
+(Cuanza-HLC interface, section Input bus). Without bank conflicts the
 core reads one sample a cycle. Where consecutive table samples update
 different entries of one bank, each update waits for the bank that stage 3
 reads, and the core reads one sample every two cycles.
@@ -313,9 +319,15 @@ A soft reset (``SOFT_RESET``) clears the pipeline, the FIFOs, the frame state
 and the status flags in the ``clk`` domain, and ends an active frame without
 flushing it. It keeps the configuration. It does not stop a running BIST
 and keeps ``BIST_FAIL``. It empties the input FIFO from the read side while
-the ``in_clk`` domain goes on capturing, and withdraws a word that waits at
-the output. A flag set in the cycle of a ``CLEAR_STATUS`` or a soft reset
-stays set. ``rst_n`` during a BIST run or a frame can break the guard around
+the ``in_clk`` domain goes on capturing, one entry a cycle from its own edge
+on, and withdraws a word that waits at the output. Overflows that reach the
+core in its own cycle and the 2,047 cycles after it are not counted. They come
+from pairs that met the full FIFO before the write side saw the emptying,
+which takes up to one ``in_clk`` period and the drop count's synchronizer.
+No other pair can meet a full FIFO in that time, because nothing stalls the
+pipeline before a frame's first sample, which comes after a ``START`` and its
+2,048 cycles of clearing. A flag set in the cycle of a ``CLEAR_STATUS`` or a
+soft reset stays set. ``rst_n`` during a BIST run or a frame can break the guard around
 ``A_BIST_EN`` and leave the macro contents undefined, which is harmless
 because the tables are cleared at every frame start and each line buffer is
 written before it is read.

@@ -196,10 +196,10 @@ index 9822d97..b363c96 100644
      endcase
  
 diff --git a/tb/cuanza_tests.svh b/tb/cuanza_tests.svh
-index 4578f21..0506fe9 100644
+index 4578f21..3cc2b23 100644
 --- a/tb/cuanza_tests.svh
 +++ b/tb/cuanza_tests.svh
-@@ -908,3 +908,261 @@ task automatic test_latency();
+@@ -908,3 +908,259 @@ task automatic test_latency();
    if (busy != taken)
      error($sformatf("latency: %0d busy cycles for %0d samples", busy, taken));
  endtask
@@ -350,9 +350,11 @@ index 4578f21..0506fe9 100644
 +    capture_valid.push_back(in_valid);
 +  end
 +
-+// The write starts at a clk edge in the step's share of the in_clk period,
-+// so the clear, 5 to 7 clk edges after the 24th SCLK edge, moves across the
-+// in_clk period from step to step.
++// The write starts at the first clk edge after the step's share of the
++// in_clk period, so the clear, 5 to 7 clk edges after the 24th SCLK edge,
++// moves across the in_clk period from step to step. Where the two periods
++// share a divisor, as 10 and 25 ns do, neighbouring steps can meet the same
++// clk edge.
 +task automatic soft_reset_in_overflow(int step, int steps);
 +  logic [15:0] value;
 +  logic [15:0] dropped;
@@ -360,7 +362,6 @@ index 4578f21..0506fe9 100644
 +  longint sent;
 +  realtime rise;
 +  real period;
-+  real phase;
 +  int fewest;
 +  int most;
 +  string what;
@@ -383,11 +384,8 @@ index 4578f21..0506fe9 100644
 +  #(spi.gap_ns);
 +  @(posedge in_clk);
 +  rise = $realtime;
-+  do begin
-+    @(posedge clk);
-+    phase = $realtime - rise;
-+    phase = phase - period * $floor(phase / period);
-+  end while (phase < step * period / steps || phase >= (step + 1) * period / steps);
++  #(step * period / steps);
++  @(posedge clk);
 +
 +  capture_time = {};
 +  capture_valid = {};

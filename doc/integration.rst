@@ -4,28 +4,21 @@ Cuanza-HLC integration notes
 Cuanza-HLC is delivered as one flat chip, ``cuanza_chip``, in IHP SG13G2: a
 die of 3,680 x 3,680 um with its seal ring, a ring of 78 pads on 70 x 70 um
 bond pads, and a core of 2,999.52 x 2,997.54 um at (340, 340) um that holds
-30,176 synthesized cells and ten SRAM macros. The core clock runs at 85 MHz. The
+30,352 synthesized cells and ten SRAM macros. The core clock runs at 85 MHz. The
 function, the ports and the registers are defined in the Cuanza-HLC
 specification and the Cuanza-HLC interface description. These notes give what
 is needed to place, supply, clock and test the chip.
 
-Release 2.0 is revision 1, a metal-only change of release 1.1 that adds the
-``REVISION`` register and the ``OUTPUT_IDLE`` status bit (Cuanza-HLC
-interface description, section Revisions). It keeps every pad, pin, cell and
-placement of release 1.1, and the layers below Metal1 with their fill, so a
-wafer whose base layers were made for release 1.1 takes revision 1 from the
-Metal1 mask up. Its GDS has the SHA-256 84e43455...
-(``84e434556ed68ccbd9b23be129c3092f9d1bc35432414a66e0d106b4c4d3a180``).
-``make eco-views`` writes its views into ``build/views-eco``, in the same
-form as those below. The pin list, the timing at the pins, the board load,
-scan and BIST procedures and the power figures below hold for both releases
-to within 1 ps and 0.2 mW, and firmware tells them apart by reading
-``REVISION``.
-
-Release 1.1 is commit 91c0f91, with the GDS of release 1.0 (commit 38bc1aa)
-unchanged. Its release run and the whole sign-off run on record, on the same
-layout, end SIGNOFF PASS, and the sign-off command's DRC with the PDK's extra
-rules passes on its GDS.
+These notes are of revision 2, a full-mask layout of revision 1's function
+with the input FIFO's crossing mended (Cuanza-HLC interface description,
+section Revisions), built by ``make`` from the committed files. It keeps the
+die, pad ring, pad order, pin list, core outline, floorplan and clock plan
+of the earlier releases, so the board and the procedures below are those of
+release 1.1 and 2.0. Firmware tells the revisions apart by reading
+``REVISION``. Release 2.0 (revision 1, a metal-only change of release 1.1,
+GDS SHA-256 84e43455...) was built at commit 95a413d, and release 1.1 at
+commit 91c0f91. The figures below are of revision 2 unless a sentence names
+another layout.
 
 Views
 -----
@@ -64,8 +57,10 @@ whatever a new layout or a new sign-off run changes.
      - parasitics of every routed signal net at the same three corners
    * - ``sdc/cuanza_MODE.sdc``
      - the constraints of the modes func, shift, capture and bist, as
-       committed. Capture is timed only by the project's own fill timing
-       check, not by the sign-off run.
+       committed. Capture is not a sign-off mode, but the shift mode leaves
+       ``scan_en`` free, so the sign-off run times each flop's functional
+       path with the capture mode's clocks, and the project's own fill
+       timing check times the capture mode itself.
    * - ``pin_list.csv``, ``pin_list.rst``
      - the pad list (section Pins)
    * - ``power_grid/results.txt``
@@ -93,15 +88,19 @@ the PDK's OpenRCX rules and the cut resistances of the technology LEF. The
 rules hold one model, so the slow and fast files scale its capacitance by
 1.12 and 0.88, as the sign-off run does for its own corners. The 60 port nets
 join each pad to its bond pad by abutment and hold no wire, so they are left
-out, as in the sign-off run, and keep the pad pins' own loads. The
-extraction's total wire capacitance is 457.7 pF at the typical corner, 4.2%
-above the 439.1 pF of the sign-off run's own extraction.
+out, as in the sign-off run, and keep the pad pins' own loads. On release
+1.1's layout the extraction's total wire capacitance was 457.7 pF at the
+typical corner, 4.2% above the 439.1 pF of the sign-off run's own
+extraction. The views of revision 2 were not written in this release's runs.
 
 The constraints use only standard SDC commands. ``cuanza_bist.sdc`` sources
 ``cuanza_func.sdc`` from its own folder, so the two files must stay together.
 The functional constraints state the bank clock advance as ideal latency
-until ``::clock_tree_built`` is set, so a timing run on the routed netlist sets
-it to 1 before reading them and propagates every clock.
+until ``::clock_tree_built`` is set, and take it from the environment
+variable ``BANK_CLOCK_ADVANCE`` (2.5 ns at 85 MHz, 3.4 ns in the speed
+grade). A timing run on the routed netlist sets ``::clock_tree_built`` to 1
+before reading them and propagates every clock, and then needs no such
+variable.
 
 Pins
 ----
@@ -226,17 +225,18 @@ high, ``clk`` clocks every domain.
    * - ``spi_miso``
      - ``spi_sclk``, rising
      - valid at most 55 ns after a rising edge
-   * - ``scan_in[2:0]``
+   * - ``scan_en``, ``scan_in[2:0]``
      - ``clk``, rising
-     - change 0 to 40% of the period after a rising edge
+     - change 0 to 40% of the period after a rising edge; ``scan_en`` is
+       high to shift and low for a capture
    * - ``scan_out[2:0]``
      - ``clk``, rising
      - valid at least 40% of the period before the next rising edge, and held
        until the edge
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - none
-     - held for the whole of a mode: both low in func and bist, both high in
-       shift
+     - held for the whole of a mode: low in func and bist, high in shift and
+       capture, with ``scan_en`` low in func and bist
    * - ``rst_n``
      - none
      - asserted asynchronously, and in scan shift timed like the tester's
@@ -253,16 +253,17 @@ on transfer length, the first edge after ``spi_cs_n`` falls and the gap
 between transfers are given in the Cuanza-HLC interface description, section
 SPI.
 
-The whole sign-off run on record (layout of commit ebe9d0b, the release's)
-measured these slacks at the pins, with 5% derates:
+The whole sign-off run on record of revision 2's layout (the call of ``make
+signoff SIGNOFF_FLAGS=--record`` started at commit 83e85d9) measured these
+slacks at the pins, with 5% derates:
 
 ======================================  =============  ===========
 check                                   corner         slack (ns)
 ======================================  =============  ===========
-``out_ready`` to the output registers   slow           +0.844
-output delay, worst ``out_data`` bit    slow           +2.765
-``out_data`` output hold                slow           +1.537
-``out_data`` output hold                fast           +0.315
+``out_ready`` to the output registers   slow           +0.509
+output delay, worst ``out_data`` bit    slow           +2.139
+``out_data`` output hold                slow           +1.802
+``out_data`` output hold                fast           +0.376
 ======================================  =============  ===========
 
 Board load
@@ -336,21 +337,24 @@ pin             value     effect
 =====  ==============  ===============  ======  ============================================
 chain  input           output           flops   clock domains
 =====  ==============  ===============  ======  ============================================
-0      ``scan_in[0]``  ``scan_out[0]``  1,614   ``clk``
-1      ``scan_in[1]``  ``scan_out[1]``  1,613   ``clk``
-2      ``scan_in[2]``  ``scan_out[2]``  1,614   ``clk`` (897), inverted ``in_clk`` (597),
-                                                ``spi_sclk`` (100), ``in_clk`` (20), with 3
+0      ``scan_in[0]``  ``scan_out[0]``  1,618   ``clk``
+1      ``scan_in[1]``  ``scan_out[1]``  1,617   ``clk``
+2      ``scan_in[2]``  ``scan_out[2]``  1,618   ``clk`` (901), inverted ``in_clk`` (592),
+                                                ``spi_sclk`` (100), ``in_clk`` (25), with 8
                                                 lockup latches between them
 =====  ==============  ===============  ======  ============================================
 
 The first bit shifted in appears at ``scan_out`` after as many shifts as the
 chain has flops. ``scan_out`` is the last flop's output gated by ``scan_en``,
 so it reads 0 outside shift. ``build/views/tests/scan_chains.tsv`` gives the
-order of every chain. In ``make signoff`` on a clean checkout of the release
-commit the shift simulation of the final netlist compared 2,126 bits on each
-chain with no error, and reported a failure on the same netlist with one link
-of chain 1 cut. 4,841 of the 4,949 flops are on the chains; the 108 left off
-are the spare cells' flops.
+order of every chain. The ``in_clk`` run of chain 2 holds the read pointer
+synchronizer's pairs, whose first stage takes the inverted ``in_clk`` and is
+followed by its own second stage, with a lockup latch ahead of each pair. In
+the call of ``make signoff`` started at commit 83e85d9 the shift simulation
+of the final netlist compared 2,130 bits on each chain with no error, and
+reported a failure on the same netlist with one link of chain 1 cut. 4,853
+of the 4,961 flops are on the chains; the 108 left off are the spare cells'
+flops.
 
 Memory BIST
 -----------
@@ -383,9 +387,9 @@ A read returns the status as it stood 1 to 3 ``clk`` cycles after
 ``spi_cs_n`` fell. ``STATUS`` bit 5 (``BIST_FAIL_ANY``) is the OR of the ten
 flags.
 
-In ``make signoff`` on a clean checkout of the release commit the
-gate-level simulation of the final netlist ran the BIST after traffic and a
-second time:
+In the call of ``make signoff`` started at commit 83e85d9 the gate-level
+simulation of the final netlist ran the BIST after traffic and a second
+time:
 
 ======================================  ================  ====================
 case                                    ``BIST_FAIL``     verdict
@@ -407,10 +411,10 @@ rate), at the typical corner, with the activity of the workload simulation:
 ==================  ===========
 part                power (mW)
 ==================  ===========
-total               132.0
-pads                91.9
-macros              13.0
-clock network       5.0
+total               131.5
+pads                91.8
+macros              12.9
+clock network       4.8
 leakage             0.26
 ==================  ===========
 
@@ -422,11 +426,11 @@ ones scaled:
 ======  =======================  ========================  ======
 rail    drop at the workload     drop at 1.25 times        limit
 ======  =======================  ========================  ======
-VDD     4.42 mV, 0.37%           5.52 mV, 0.46%            2%
-VSS     3.15 mV, 0.26%           3.94 mV, 0.33%            2%
+VDD     4.37 mV, 0.36%           5.46 mV, 0.46%            2%
+VSS     3.22 mV, 0.27%           4.03 mV, 0.34%            2%
 ======  =======================  ========================  ======
 
-The current density at 1.25 times the workload's current is at most 21.8% of
+The current density at 1.25 times the workload's current is at most 26.1% of
 the LEF's DC limit (Metal1 on ``VSS``, at a decap cell's supply pin), against
 70%.
 ``build/views/power_grid/results.txt`` gives every rail and layer, worst
@@ -435,18 +439,23 @@ first.
 100 MHz speed grade
 -------------------
 
-The 100 MHz speed grade, ``cuanza100``, is the function of release 2.0 on a
+The 100 MHz speed grade, ``cuanza100``, is the function of revision 2 on a
 layout of its own, with the core clock and memory BIST at 10.0 ns. It keeps
 the die, pad ring, pad order, core outline, monitor corner, supply pads and
 pin list of the 85 MHz part, and the registers, with ``REVISION`` reading
-0x0001 and ``CHIP_ID`` unchanged, so the two grades are told apart by their
-marking only. Its RTL is release 2.0's without change. ``make views-100``
+0x0002 and ``CHIP_ID`` unchanged, so the two grades are told apart by their
+marking only. Its RTL is revision 2's without change. ``make views-100``
 writes its hand-off views into ``build/grade100/views``, in the same form as
 those of the section Views, with the constraints ``cuanza100_func.sdc``,
 ``cuanza100_shift.sdc``, ``cuanza100_capture.sdc`` and ``cuanza100_bist.sdc``
 (the last sources the first from its own folder). For release 3.0 they were
 written from the release run of commit ea9fca7: 22 files, whose manifest
 gives the GDS SHA-256 40b6d58c... as signed off.
+
+The clock figures, slacks at the pins, fill and power below are those of
+the layouts of release 2.0 (85 MHz) and release 3.0 (100 MHz). Revision 2
+keeps their clock plans, and its own figures are in the README's section
+100 MHz speed grade and in the revision 2 run record.
 
 What differs between the grades:
 
@@ -462,7 +471,8 @@ table unit's registers      4.05 ns                 4.79 to 6.00 ns
                             tree's delay chain      chain's six cells and a
                                                     delay cell
 metal fill                  0.42 um from every      2 um from the wires of
-                            wire                    1,172 critical nets
+                            wire; revision 2: 2 um  1,172 critical nets
+                            from critical nets
 ==========================  ======================  ========================
 
 The pin budgets of the section Clocks and timing at the pins hold for the
@@ -529,19 +539,22 @@ Not checked
   gives no marker.
 - The sign-off run's timing and power leave out the fill. The project's own
   check times every mode and scan capture with the fill as grounded metal,
-  where setup keeps +0.206 ns at the slow corner and hold is met. Power with
-  fill was not computed.
+  where setup keeps +0.078 ns at the slow corner on its own extraction and
+  hold is met. Power with fill was not computed.
 - The IR analysis leaves out the pads' own current, and ``IOVDD`` and
   ``IOVSS`` were not analysed. The power figures leave out glitch power,
   because the activity comes from a simulation without cell delays.
-- The RTL check proves all but 228 of 17,033 compare points, which rest on
-  20,000 random cycles. Mutants that the ports cannot show are left, and the
-  testbench cannot observe the guard around ``A_BIST_EN`` at the ports.
+- The RTL check proves the next state of 4,619 of 4,850 registers, and the
+  other 231 rest on 64 random runs of 20,000 cycles. Mutants that the ports cannot
+  show are left, and the testbench cannot observe the guard around
+  ``A_BIST_EN`` at the ports.
 - The timing models cover the functional mode only. The bist mode has the
   same constraints, and no model of the shift mode was written. The
   parasitics come from the layout tool's extraction, not from the sign-off
   run's.
-- Scan capture (``test_mode`` high, ``scan_en`` low) is timed only by the
-  fill timing check of ``make signoff``, not by the sign-off command (hold
-  +0.057 ns at the fast corner without fill).
+- Scan capture (``test_mode`` high, ``scan_en`` low) is not a sign-off mode.
+  The sign-off command's shift mode leaves ``scan_en`` free and so times the
+  functional paths with the capture mode's clocks, and the fill timing check
+  of ``make signoff`` times the capture mode itself (hold +0.066 ns at the
+  fast corner without fill).
 - No order between the ``VDD`` and ``IOVDD`` ramps was analysed.

@@ -56,3 +56,23 @@ taken out again before its mutant run could build. The BIST fault simulation
 fault in bank 2 (case ``bank2``, cell 1024 bit 31): both BIST runs read
 ``BIST_FAIL`` 004, as expected. That simulation is not part of the mutant
 run, so the survivor stays.
+
+Revision 2
+----------
+
+The whole sign-off run of revision 2's 85 MHz layout (the call of ``make
+signoff`` started at commit 83e85d9) caught 29 of 30 mutants over all modules
+and 17 of 20 in control logic. Its four survivors fall in the classes above:
+
+==============================================  ===============================================
+survivor                                        outcome
+==============================================  ===============================================
+``bist_enable`` stuck at 0 in bank 5, and in    not observable at the ports, as the BIST
+bank 0 (``sram_2048x64.sv``, line 33)           compare switched off in one bank
+``last_op`` case match stuck at 1 in the BIST   reaches only the BIST data pins of idle
+controller's element logic                      macros, as the element counter's mutant above
+packer ``take`` stuck at 0 in the logic of      no reachable difference, as above
+``pending_zero``
+==============================================  ===============================================
+
+No pin hash or formal analysis was run on these four in revision 2.

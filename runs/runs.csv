@@ -56,3 +56,7 @@ speed_grade_100 t19 with fill,fill timing,-0.507,,,,,626004
 speed_grade_100 t20 with fill,fill timing,-0.428,,,,,
 speed_grade_100 t21 with fill,fill timing,0.325,0.000,0.101,,,626004
 speed_grade_100 t21 whole run on record,whole signoff,0.260,0.000,0.091,0,0,626004
+revision2 t1 85 MHz,shift hold,-18.717,,0.100,,,
+revision2 t2 85 MHz,detailed route,0.265,0.000,0.078,,,
+revision2 t5 85 MHz whole run on record,whole signoff,0.311,0.000,0.063,0,0,623680
+revision2 t5 85 MHz with fill,fill timing,0.078,,0.089,,,623680

@@ -1,0 +1,119 @@
+Revision 2
+==========
+
+Revision 2 mends the input FIFO's view of the core's reads, times
+``scan_en`` and the SPI write against ``spi_cs_n``, and takes the grade's
+ideal bank clock advance from its flow setting. The RTL and bench change is
+``eco/revision2.patch``, applied over revision 1's patched sources into
+``build/revision2/src``. The 85 MHz part (``cuanza``) and the 100 MHz grade
+(``cuanza100``) are laid out in full from those sources, each at eight
+threads in about eight minutes.
+
+Input FIFO
+----------
+
+The write side decided full on a two-flop copy of the read pointer clocked
+by the inverted ``in_clk``. Only ``in_clk`` edges refresh such a copy, so
+after a stop the first two falling edges compared with the pointer of
+before the stop. The testbench's restart sweep on revision 1::
+
+  in_clk stopped low after a burst of 64: samples lost after the restart:
+  register 09 reads 0002, expected 0000
+
+After a soft reset in an overflow the copy followed the flush two falling
+edges late, and the drops in the crossing were counted after the clear::
+
+  phase step 0 of 8: OVERFLOW_COUNT reads 9 and STATUS 0580 after the clear
+
+A first mend captured the pointer in one flop at the rising edge, half a
+period before the falling edge that writes the pair. It mended a stop at
+the low level, but the sign-off command refuses a synchronizer of fewer than
+two stages (``stages is 2 or more``), and no two-stage synchronizer can see
+a read that happens while ``in_clk`` stands still before the first falling
+edge after the restart. The synchronizer now takes the pointer at a falling
+edge and again at the next rising edge, so a pair compares with the pointer
+of one period earlier, and the interface asks for the first pair after a
+stop to be empty. Revision 1 needs two empty pairs after a stop at either
+level.
+
+The soft reset's flush now steps from the soft reset's own edge, and drops
+that reach the core in the soft reset's cycle and the cycles after it are
+not counted. The mask first lasted 10 cycles; with ``in_clk`` at 100 ns the
+testbench then read ``OVERFLOW_COUNT reads 2 and STATUS 0580 after the
+clear``, so it lasts 2,047 cycles, which no real overflow can fall into
+because nothing stalls before a frame's first sample.
+
+The checks are part of the bench's ``+test=overflow`` run, since the
+sign-off command allows twelve runs: restarts at 14, 15 and 16 pairs and
+after an overflow, stopped low and high for 20 us, and soft resets at eight
+phases against a 25 ns ``in_clk``, eight at 100 ns and four at 1 us. The run
+fails on revision 1 and on the 10-cycle mask, and passes with seeds 1 to 4;
+the twelve runs took 18 s together in Verilator.
+
+Layouts
+-------
+
+=====  ======================================  ==========================================
+run    change                                  result
+=====  ======================================  ==========================================
+t1     one-flop capture, ``scan_en`` free in   shift setup -18.717 ns at ``scan_out[0]``
+       shift and capture, delay cells after    (grade -16.404 ns); 8 delay cells for
+       its pad (six threads)                   ``scan_en`` (grade 10)
+t2     scan output gates on the pad's side of  sign-off slack, crossings, clocks, sdc and
+       the delay cells, fill keep-away at      constrained passed on both (85 MHz setup
+       85 MHz, the grade with the two-stage    +0.265 ns, hold +0.078 ns)
+       synchronizer
+t3     two-stage synchronizer at 85 MHz too,   85 MHz fill timing check: its crowded-fill
+       no overflow pulse in the soft reset's   case did not fail, worst setup 0.000 ns at
+       cycle                                   lockup latches; SPI race check: the 2 ns
+                                               bad case did not fail (+2.253 ns)
+t4     2,047-cycle mask, pairs in the second   two lockup latches still at 0.000 ns
+       stage's domain
+t5     lockup latches on no first stage's      in_clk group +1.41 ns; sign-off setup
+       clock                                   +0.311 ns and hold +0.063 ns at 85 MHz,
+                                               +0.021 ns and +0.101 ns in the grade
+=====  ======================================  ==========================================
+
+In t1 the scan output gates took ``scan_en`` from the enable tree at the
+last flop's place, behind the new delay cells, while the first bit of an
+unload must reach ``scan_out`` within the cycle in which the tester raises
+``scan_en`` (0 to 40% of the period in, 40% out). Each gate now takes
+``scan_en`` from its pad, ahead of the delay cells, and sits beside its
+output pad.
+
+In t3 the lockup latch after each synchronizer pair took the first stage's
+clock, the inverted ``in_clk``, and in the functional mode borrowed at zero
+slack. That left the fill timing check's bad case, fill crowded around the
+worst setup path, with nothing to break. The pairs now go with the second
+stage's domain (t4), and the scan reorder no longer hands a latch the leaf
+of a first stage (t5).
+
+The SPI write race has more slack at 85 MHz than on release 2.0's base
+(+0.450 ns), because the shift-mode hold repair now delays ``spi_cs_n`` as a
+tester input. Its bad case moves ``spi_cs_n`` 20 ns ahead of the edge.
+
+Sign-off
+--------
+
+The call of ``make signoff SIGNOFF_FLAGS=--record`` started at commit
+83e85d9 ran the whole sign-off of t5's 85 MHz layout (GDS SHA-256
+f3ac3024...) in 2 h 45 min, with the density deck alone taking 66 minutes::
+
+  FAIL  electrical   19 of 28 items passed, 2044 s
+          fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_6__0591_/X 10 (at most 8)
+  SIGNOFF FAIL cuanza (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The leaf drives the five second stages of the read pointer synchronizer, a
+capture delay cell and four of the lockup latches ahead of the pairs. The
+scan reorder gives a latch the leaf of the run's last flop while that leaf
+has room, else the nearest leaf of a flop of the run; a run that holds only
+a pair has no other in_clk leaf, so the latches went on the full one. The
+fix, a leaf of the same tree with room, changes the layout and so waits for
+the next runs; the miss stands in ``signoff/pending``. Every other check
+passed: setup +0.311 ns, hold +0.063 ns, shift setup +3.727 ns, DRC 0, LVS
+25 of 25, mutants 29 of 30 and 17 of 20. The own checks that follow all
+passed: fill timing +0.078 ns at the slow corner (own extraction), the SPI
+write race +2.189 ns at the fast corner, current density 26.1%, spare cells
+227.3 um worst, decap in all 14,267 gaps. The run's bench, gate-level and
+mutant runs were those before commit 9b0bb2c, which changes only the
+stimulus timing of the overflow run's soft reset sweep.

@@ -114,6 +114,7 @@ passed: setup +0.311 ns, hold +0.063 ns, shift setup +3.727 ns, DRC 0, LVS
 25 of 25, mutants 29 of 30 and 17 of 20. The own checks that follow all
 passed: fill timing +0.078 ns at the slow corner (own extraction), the SPI
 write race +2.189 ns at the fast corner, current density 26.1%, spare cells
-227.3 um worst, decap in all 14,267 gaps. The run's bench, gate-level and
+227.3 um worst, decap in all 14,267 gaps, the strict antenna deck 0
+markers in 31 rules. The run's bench, gate-level and
 mutant runs were those before commit 9b0bb2c, which changes only the
 stimulus timing of the overflow run's soft reset sweep.

@@ -118,3 +118,22 @@ write race +2.189 ns at the fast corner, current density 26.1%, spare cells
 markers in 31 rules. The run's bench, gate-level and
 mutant runs were those before commit 9b0bb2c, which changes only the
 stimulus timing of the overflow run's soft reset sweep.
+
+The grade's call of ``make signoff-100 SIGNOFF_FLAGS=--record`` started at
+commit 9b0bb2c and did not end in this work. Its sign-off run had passed 20
+checks (setup +0.021 ns, hold +0.101 ns) and failed electrical::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer15881/X 304.2 fF (at most 300)
+  fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_3__0591_/X 9 (at most 8)
+
+The own checks, run beside it into ``build/own100``, passed but for the fill
+timing check, whose own extraction reads the bank inputs tighter than the
+sign-off run's::
+
+     mode  corner  setup before  setup after
+     func    slow        -0.046       -0.126
+
+The path runs from the write buffer's ``slot_valid[2]`` to bank 4's enable,
+the class that the fill keep-away was made for. The SPI write race had
++0.274 ns at the fast corner. The grade's layout needs another iteration,
+and its strict antenna check had not ended.

@@ -60,3 +60,5 @@ revision2 t1 85 MHz,shift hold,-18.717,,0.100,,,
 revision2 t2 85 MHz,detailed route,0.265,0.000,0.078,,,
 revision2 t5 85 MHz whole run on record,whole signoff,0.311,0.000,0.063,0,0,623680
 revision2 t5 85 MHz with fill,fill timing,0.078,,0.089,,,623680
+revision2 t5 100 MHz,detailed route,0.021,0.000,0.101,,,
+revision2 t5 100 MHz with fill,fill timing,-0.126,,0.102,,,

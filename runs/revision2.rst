@@ -50,6 +50,15 @@ phases against a 25 ns ``in_clk``, eight at 100 ns and four at 1 us. The run
 fails on revision 1 and on the 10-cycle mask, and passes with seeds 1 to 4;
 the twelve runs took 18 s together in Verilator.
 
+Ideal bank clock advance
+------------------------
+
+The functional constraints now state the advance that the flow's
+``BANK_CLOCK_ADVANCE`` sets, so the grade's placement and repairs before the
+tree see the banks 3.4 ns early, as the tree builds them: the tree step added
+delay cells to 3.408 ns, and the final timing report reads 3.385 ns (2.70 ns
+at 85 MHz, where 2.5 ns is set).
+
 Layouts
 -------
 

@@ -177,36 +177,56 @@ pnr-route: pnr-grt
 	$(MAKE) --no-print-directory -f $(PNR_FLOW_DIR)/flow.mk $(PNR_RESULTS)/5_2_eco.done
 	$(PNR_LATE_MAKE) route
 
-# Routed ECO: each mode is timed on the extracted wires of the routed layout at
-# the fast corner, where hold binds, and a hold miss is repaired there and
-# routed again. Setup is judged after it, at sign-off.
+# Routed ECO: each mode of PNR_ECO_SETUP_MODES is timed on the extracted wires
+# of the routed layout at the slow corner, and setup under
+# PNR_ECO_SETUP_TARGET is repaired there, broken capacitance and slew limits
+# with it, and routed again. Then each mode of PNR_ECO_MODES is timed at the fast
+# corner, where hold binds, and a hold miss is repaired the same way.
 # The result takes the place of the routed database only where a session
-# changed it.
+# changed it, and the router's own database is kept, so that new settings
+# start from it.
+PNR_ECO_SETUP_MODES ?=
+PNR_ECO_SETUP_TARGET ?= 0
+PNR_ECO_SETUP_MARGIN ?= 0
 PNR_ECO_MODES ?= shift func
 PNR_ECO_CORNERS ?= fast
 PNR_ECO_HOLD_TARGET ?= 0
 PNR_ECO_HOLD_MARGIN ?= 0.05
 PNR_ECO_SCRIPT = $(PNR_REPO_DIR)/tools/routed_eco.tcl
 PNR_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/cuanza/base
+PNR_ECO_SETTINGS = $(PNR_ECO_SETUP_MODES) $(PNR_ECO_SETUP_TARGET) $(PNR_ECO_SETUP_MARGIN) / $(PNR_ECO_MODES) \
+  $(PNR_ECO_CORNERS) $(PNR_ECO_HOLD_TARGET) $(PNR_ECO_HOLD_MARGIN)
 
 $(PNR_WORK)/routed_eco.stamp: FORCE
 	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_SDC_PREFIX)func.sdc \
-	  $(PNR_SHIFT_SDC) $(PNR_CONFIG_FILES)
+	  $(PNR_SHIFT_SDC) $(PNR_CONFIG_FILES) "=$(PNR_ECO_SETTINGS)"
+
+define pnr_eco_session
+	  ECO_INPUT=$(PNR_RESULTS)/5_2_eco_in.odb ECO_OUTPUT=$(PNR_RESULTS)/5_2_eco_out.odb \
+	  ECO_SDC=$(PNR_SDC_PREFIX)$$mode.sdc ECO_MODE="$$mode, $$corner corner" ECO_CHECK=$(1) \
+	  ECO_REPORT=$(PNR_REPORTS)/5_2_eco_$(1)_$${mode}_$$corner.rpt ECO_SPEF=$(PNR_RESULTS)/5_2_eco_$$corner.spef \
+	  ECO_CAP_SCALE=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac) \
+	  ECO_SETUP_TARGET=$(PNR_ECO_SETUP_TARGET) ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_TARGET=$(PNR_ECO_HOLD_TARGET) ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN) \
+	    $(PNR_LATE_MAKE) run CORNERS=$$corner RUN_SCRIPT=$(PNR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$${mode}_$$corner; \
+	  if [ -f $(PNR_RESULTS)/5_2_eco_out.odb ]; then mv $(PNR_RESULTS)/5_2_eco_out.odb $(PNR_RESULTS)/5_2_eco_in.odb; \
+	    touch $(PNR_RESULTS)/5_2_eco_changed; fi;
+endef
 
 $(PNR_RESULTS)/5_2_eco.done: $(PNR_RESULTS)/5_2_route.odb $(PNR_WORK)/routed_eco.stamp
+	if [ ! -f $@ ] || [ $(PNR_RESULTS)/5_2_route.odb -nt $@ ] || [ ! -f $(PNR_RESULTS)/5_2_route_router.odb ]; then \
+	  cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_router.odb; fi
 	rm -f $@ $(PNR_RESULTS)/5_2_eco_*.odb
-	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_eco_in.odb
+	cp $(PNR_RESULTS)/5_2_route_router.odb $(PNR_RESULTS)/5_2_eco_in.odb
+	set -e; corner=slow; for mode in $(PNR_ECO_SETUP_MODES); do \
+	$(call pnr_eco_session,setup) \
+	done
 	set -e; for mode in $(PNR_ECO_MODES); do for corner in $(PNR_ECO_CORNERS); do \
-	  ECO_INPUT=$(PNR_RESULTS)/5_2_eco_in.odb ECO_OUTPUT=$(PNR_RESULTS)/5_2_eco_out.odb \
-	  ECO_SDC=$(PNR_SDC_PREFIX)$$mode.sdc ECO_MODE="$$mode, $$corner corner" \
-	  ECO_REPORT=$(PNR_REPORTS)/5_2_eco_$${mode}_$$corner.rpt ECO_SPEF=$(PNR_RESULTS)/5_2_eco_$$corner.spef \
-	  ECO_CAP_SCALE=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac) \
-	  ECO_HOLD_TARGET=$(PNR_ECO_HOLD_TARGET) ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN) \
-	    $(PNR_LATE_MAKE) run CORNERS=$$corner RUN_SCRIPT=$(PNR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner; \
-	  if [ -f $(PNR_RESULTS)/5_2_eco_out.odb ]; then mv $(PNR_RESULTS)/5_2_eco_out.odb $(PNR_RESULTS)/5_2_eco_in.odb; \
-	    touch $(PNR_RESULTS)/5_2_eco_changed; fi; \
+	$(call pnr_eco_session,hold) \
 	done; done
-	if [ -f $(PNR_RESULTS)/5_2_eco_changed ]; then cp $(PNR_RESULTS)/5_2_eco_in.odb $(PNR_RESULTS)/5_2_route.odb; fi
+	if [ -f $(PNR_RESULTS)/5_2_eco_changed ]; then cp $(PNR_RESULTS)/5_2_eco_in.odb $(PNR_RESULTS)/5_2_route.odb; \
+	  else cmp -s $(PNR_RESULTS)/5_2_route_router.odb $(PNR_RESULTS)/5_2_route.odb || \
+	    cp $(PNR_RESULTS)/5_2_route_router.odb $(PNR_RESULTS)/5_2_route.odb; fi
 	rm -f $(PNR_RESULTS)/5_2_eco_in.odb $(PNR_RESULTS)/5_2_eco_changed
 	touch $@
 

@@ -120,9 +120,67 @@ proc reorder_gate_net { last units latch } {
     }
   }
   if { $best == "NULL" } {
+    set best [reorder_near_leaf $gate_net $latch_center $limit]
+  }
+  if { $best == "NULL" } {
     return $gate_net
   }
   return $best
+}
+
+proc reorder_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc reorder_is_clock_buffer { inst } {
+  return [regexp {^sg13g2_buf} [[$inst getMaster] getName]]
+}
+
+# nets below a clock net through buffers only, so of the same edge and ungated
+proc reorder_buffered_nets { net } {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [reorder_is_clock_buffer [$iterm getInst]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet] {*}[reorder_buffered_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Where no leaf of the run has room either, the latch takes the nearest leaf
+# with room that shares the full leaf's clock path the longest, through
+# buffers only.
+proc reorder_near_leaf { full_net center limit } {
+  set driver [reorder_net_driver $full_net]
+  while { $driver != "NULL" && [reorder_is_clock_buffer $driver] } {
+    set parent [[$driver findITerm A] getNet]
+    set best NULL
+    set best_distance 0
+    foreach net [reorder_buffered_nets $parent] {
+      if { [llength [$net getITerms]] > $limit || [llength [reorder_buffered_nets $net]] > 0 } {
+        continue
+      }
+      set distance [reorder_distance [reorder_center [reorder_net_driver $net]] $center]
+      if { $best == "NULL" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best != "NULL" } {
+      return $best
+    }
+    set driver [reorder_net_driver $parent]
+  }
+  return NULL
 }
 
 proc reorder_center { inst } {

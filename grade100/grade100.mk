@@ -65,6 +65,14 @@ G100_FLOW_CONFIG := $(abspath flow/config100.mk)
 # ECO repairs hold where its timing reads under 30 ps.
 G100_ECO_HOLD_TARGET := 0.03
 G100_ECO_HOLD_MARGIN := 0.05
+# Ahead of it the routed ECO repairs setup under 0.25 ns at the slow corner,
+# and broken capacitance limits, in the functional and BIST modes. The fill
+# took 0.08 ns from the bank enable path with the keep-away, and the fill
+# timing check's extraction reads it 0.07 ns tighter than sign-off's, so the
+# repair aims 0.25 ns above the period.
+G100_ECO_SETUP_MODES := func bist
+G100_ECO_SETUP_TARGET := 0.25
+G100_ECO_SETUP_MARGIN := 0.25
 # The metal fill keeps 2 um away from the wires of every net on a setup path
 # within 1.0 ns of the period at the slow corner: drawn up to them, it took
 # 0.84 ns from a bank enable path whose wires are long and weakly driven.
@@ -75,6 +83,8 @@ G100_PNR_OVERRIDES = PNR_WORK=$(G100_PNR) PNR_NETLIST=$(abspath $(G100_SYN_DIR))
   PNR_SDC_PREFIX=$(abspath $(G100_SDC_PREFIX)) PNR_CONFIG=$(G100_FLOW_CONFIG) \
   PNR_CONFIG_FILES="$(G100_FLOW_CONFIG) $(abspath flow/config.mk)" \
   PNR_ECO_HOLD_TARGET=$(G100_ECO_HOLD_TARGET) PNR_ECO_HOLD_MARGIN=$(G100_ECO_HOLD_MARGIN) \
+  PNR_ECO_SETUP_MODES="$(G100_ECO_SETUP_MODES)" PNR_ECO_SETUP_TARGET=$(G100_ECO_SETUP_TARGET) \
+  PNR_ECO_SETUP_MARGIN=$(G100_ECO_SETUP_MARGIN) \
   PNR_FILL_KEEPAWAY_SLACK=$(G100_FILL_KEEPAWAY_SLACK) PNR_FILL_KEEPAWAY_BAND=$(G100_FILL_KEEPAWAY_BAND)
 
 .PHONY: grade100-place grade100-layout grade100-gds grade100-early-place

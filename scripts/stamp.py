@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a content hash of the given files to a stamp file, touching it only on change."""
+"""Write a content hash of the given files, and of settings given as =TEXT, to a stamp file, touching it only on change."""
 import hashlib
 import pathlib
 import sys
@@ -9,9 +9,9 @@ def main():
     stamp = pathlib.Path(sys.argv[1])
     digest = hashlib.sha256()
     for name in sys.argv[2:]:
-        path = pathlib.Path(name)
         digest.update(name.encode())
-        digest.update(path.read_bytes())
+        if not name.startswith("="):
+            digest.update(pathlib.Path(name).read_bytes())
     text = digest.hexdigest() + "\n"
     if stamp.exists() and stamp.read_text() == text:
         return

@@ -1,8 +1,10 @@
-# routed hold ECO, one mode and one corner a session
+# routed ECO, one mode and one corner a session
 # The mode is timed on wires extracted from the routed layout. Where hold
-# misses, laypnr repairs on those wires, routes the touched nets again and
-# extracts once more; a round that does not help is taken back. Nothing is
-# changed where every hold check is met.
+# misses (ECO_CHECK hold), or setup falls below ECO_SETUP_TARGET (ECO_CHECK
+# setup, which mends broken capacitance and slew limits as well), laypnr
+# repairs on those wires, routes the touched nets again and extracts once
+# more; a round that does not help is taken back. Nothing is changed where the
+# check is met.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -54,17 +56,61 @@ report_worst_slack -min -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 
+set check $::env(ECO_CHECK)
 set hold [worst_slack -min]
 set setup [worst_slack -max]
-if { $hold >= $::env(ECO_HOLD_TARGET) } {
+set limits [expr { [sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] }]
+if { $check == "hold" } {
+  set met [expr { $hold >= $::env(ECO_HOLD_TARGET) }]
+} elseif { $check == "setup" } {
+  set met [expr { $setup >= $::env(ECO_SETUP_TARGET) }]
+} else {
+  error "ECO_CHECK is '$check', not hold or setup"
+}
+if { $met } {
   set handle [open $report a]
-  puts $handle [format "no repair: hold %.3f ns, setup %.3f ns" $hold $setup]
+  puts $handle [format "no repair: hold %.3f ns, setup %.3f ns, %d pins over limits, macro pins included" $hold $setup $limits]
   close $handle
   exit
 }
 
+# The repair extracts every net itself, and took each port net with its bond
+# pad's plate (1.9 pF, 2 ns at an input), so the bond pads leave their nets
+# until the database is written, and the port nets stay untouched.
+set bond_pads {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == $::env(IO_BONDPAD_NAME) } {
+      lappend bond_pads [list $iterm $net [$net isDoNotTouch]]
+    }
+  }
+}
+foreach entry $bond_pads {
+  lassign $entry iterm net touch
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch 1
+}
+
+# selective extraction read the worst setup paths 0.19 ns better than the exact one
+set repair_extract_args [list {*}$extract_args -exact]
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args
+if { $check == "hold" } {
+  repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $repair_extract_args
+} else {
+  set design_args {}
+  foreach { option name } { -cap_margin CAP_MARGIN -slew_margin SLEW_MARGIN } {
+    if { [info exists ::env($name)] && $::env($name) != "" } {
+      lappend design_args $option $::env($name)
+    }
+  }
+  repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $repair_extract_args \
+    -design_args $design_args
+}
 routed_parasitics
 
 set handle [open $report a]
@@ -74,6 +120,14 @@ close $handle
 report_worst_slack -min -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report
 report_tns -min -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay [expr { $check == "hold" ? "min" : "max" }] -group_path_count 5 -format end >> $report
+report_check_types -max_capacitance -max_slew -violators >> $report
 check_placement
+
+foreach entry $bond_pads {
+  lassign $entry iterm net touch
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $touch
+}
 write_db $::env(ECO_OUTPUT)

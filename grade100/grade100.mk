@@ -68,11 +68,12 @@ G100_ECO_HOLD_MARGIN := 0.05
 # Ahead of it the routed ECO repairs setup under 0.25 ns at the slow corner,
 # and broken capacitance limits, in the functional and BIST modes. The fill
 # took 0.08 ns from the bank enable path with the keep-away, and the fill
-# timing check's extraction reads it 0.07 ns tighter than sign-off's, so the
-# repair aims 0.25 ns above the period.
+# timing check's extraction reads it 0.07 ns tighter than sign-off's. The
+# repair's own extraction lacks the slow corner's capacitance factor and reads
+# the worst paths 0.19 ns better than the stage does, so it aims at 0.45 ns.
 G100_ECO_SETUP_MODES := func bist
 G100_ECO_SETUP_TARGET := 0.25
-G100_ECO_SETUP_MARGIN := 0.25
+G100_ECO_SETUP_MARGIN := 0.45
 # The metal fill keeps 2 um away from the wires of every net on a setup path
 # within 1.0 ns of the period at the slow corner: drawn up to them, it took
 # 0.84 ns from a bank enable path whose wires are long and weakly driven.

@@ -80,7 +80,7 @@ if { $met } {
 set bond_pads {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -96,11 +96,9 @@ foreach entry $bond_pads {
   $net setDoNotTouch 1
 }
 
-# selective extraction read the worst setup paths 0.19 ns better than the exact one
-set repair_extract_args [list {*}$extract_args -exact]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if { $check == "hold" } {
-  repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $repair_extract_args
+  repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args
 } else {
   set design_args {}
   foreach { option name } { -cap_margin CAP_MARGIN -slew_margin SLEW_MARGIN } {
@@ -108,7 +106,7 @@ if { $check == "hold" } {
       lappend design_args $option $::env($name)
     }
   }
-  repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $repair_extract_args \
+  repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $extract_args \
     -design_args $design_args
 }
 routed_parasitics

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 # Every gap of at least the smallest decap gets decap cells, widest first.
 # What is left over is narrower than a decap and takes plain fill later.
 set placed 0
+set serial 0
 set gaps 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -45,7 +46,9 @@ foreach row [$block getRows] {
       foreach decap $decaps {
         lassign $decap width master
         while { $left - $x >= $width } {
-          set inst [odb::dbInst_create $block $master DECAP_[incr placed]]
+          while { [$block findInst DECAP_[incr serial]] != "NULL" } { }
+          set inst [odb::dbInst_create $block $master DECAP_$serial]
+          incr placed
           $inst setOrient [$row getOrient]
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED

@@ -198,7 +198,7 @@ PNR_ECO_SETTINGS = $(PNR_ECO_SETUP_MODES) $(PNR_ECO_SETUP_TARGET) $(PNR_ECO_SETU
   $(PNR_ECO_CORNERS) $(PNR_ECO_HOLD_TARGET) $(PNR_ECO_HOLD_MARGIN)
 
 $(PNR_WORK)/routed_eco.stamp: FORCE
-	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_SDC_PREFIX)func.sdc \
+	@python3 $(PNR_REPO_DIR)/scripts/stamp.py $@ $(PNR_ECO_SCRIPT) $(PNR_FLOW_DIR)/decap.tcl $(PNR_SDC_PREFIX)func.sdc \
 	  $(PNR_SHIFT_SDC) $(PNR_CONFIG_FILES) "=$(PNR_ECO_SETTINGS)"
 
 define pnr_eco_session
@@ -207,6 +207,7 @@ define pnr_eco_session
 	  ECO_REPORT=$(PNR_REPORTS)/5_2_eco_$(1)_$${mode}_$$corner.rpt ECO_SPEF=$(PNR_RESULTS)/5_2_eco_$$corner.spef \
 	  ECO_CAP_SCALE=$$(case $$corner in slow) echo 1.12;; fast) echo 0.88;; *) echo 1;; esac) \
 	  ECO_SETUP_TARGET=$(PNR_ECO_SETUP_TARGET) ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN) \
+	  DECAP_SCRIPT=$(PNR_FLOW_DIR)/decap.tcl \
 	  ECO_HOLD_TARGET=$(PNR_ECO_HOLD_TARGET) ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN) \
 	    $(PNR_LATE_MAKE) run CORNERS=$$corner RUN_SCRIPT=$(PNR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$${mode}_$$corner; \
 	  if [ -f $(PNR_RESULTS)/5_2_eco_out.odb ]; then mv $(PNR_RESULTS)/5_2_eco_out.odb $(PNR_RESULTS)/5_2_eco_in.odb; \

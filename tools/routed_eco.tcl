@@ -96,7 +96,16 @@ foreach entry $bond_pads {
   $net setDoNotTouch 1
 }
 
-set cells_before [llength [[ord::get_db_block] getInsts]]
+proc logic_cell_count { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0 } {
+      incr count
+    }
+  }
+  return $count
+}
+set cells_before [logic_cell_count]
 if { $check == "hold" } {
   repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args
 } else {
@@ -109,11 +118,23 @@ if { $check == "hold" } {
   repair_routed_timing -skip_hold -setup_margin $::env(ECO_SETUP_MARGIN) -extract_args $extract_args \
     -design_args $design_args
 }
+# The repair fills the gaps that it opens with filler cells, so these give
+# way to decap cells wherever four sites or more are free.
+set filler_masters $::env(FILL_CELLS)
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [lsearch -exact $filler_masters [[$inst getMaster] getName]] >= 0 } {
+    odb::dbInst_destroy $inst
+  }
+}
+source $::env(DECAP_SCRIPT)
+filler_placement $filler_masters
+global_connect
+
 routed_parasitics
 
 set handle [open $report a]
 puts $handle "\nmode $::env(ECO_MODE), after"
-puts $handle "cells added: [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }]"
+puts $handle "cells added, filler cells aside: [expr { [logic_cell_count] - $cells_before }]"
 close $handle
 report_worst_slack -min -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report

@@ -254,16 +254,16 @@ between transfers are given in the Cuanza-HLC interface description, section
 SPI.
 
 The whole sign-off run on record of revision 2's layout (the call of ``make
-signoff SIGNOFF_FLAGS=--record`` started at commit 83e85d9) measured these
+signoff SIGNOFF_FLAGS=--record`` started at commit 574814c) measured these
 slacks at the pins, with 5% derates:
 
 ======================================  =============  ===========
 check                                   corner         slack (ns)
 ======================================  =============  ===========
-``out_ready`` to the output registers   slow           +0.509
-output delay, worst ``out_data`` bit    slow           +2.139
-``out_data`` output hold                slow           +1.802
-``out_data`` output hold                fast           +0.376
+``out_ready`` to the output registers   slow           +0.492
+output delay, worst ``out_data`` bit    slow           +2.196
+``out_data`` output hold                slow           +1.759
+``out_data`` output hold                fast           +0.373
 ======================================  =============  ===========
 
 Board load
@@ -350,7 +350,7 @@ so it reads 0 outside shift. ``build/views/tests/scan_chains.tsv`` gives the
 order of every chain. The ``in_clk`` run of chain 2 holds the read pointer
 synchronizer's pairs, whose first stage takes the inverted ``in_clk`` and is
 followed by its own second stage, with a lockup latch ahead of each pair. In
-the call of ``make signoff`` started at commit 83e85d9 the shift simulation
+the call of ``make signoff`` started at commit 574814c the shift simulation
 of the final netlist compared 2,130 bits on each chain with no error, and
 reported a failure on the same netlist with one link of chain 1 cut. 4,853
 of the 4,961 flops are on the chains; the 108 left off are the spare cells'
@@ -387,7 +387,7 @@ A read returns the status as it stood 1 to 3 ``clk`` cycles after
 ``spi_cs_n`` fell. ``STATUS`` bit 5 (``BIST_FAIL_ANY``) is the OR of the ten
 flags.
 
-In the call of ``make signoff`` started at commit 83e85d9 the gate-level
+In the call of ``make signoff`` started at commit 574814c the gate-level
 simulation of the final netlist ran the BIST after traffic and a second
 time:
 
@@ -539,13 +539,13 @@ Not checked
   gives no marker.
 - The sign-off run's timing and power leave out the fill. The project's own
   check times every mode and scan capture with the fill as grounded metal,
-  where setup keeps +0.078 ns at the slow corner on its own extraction and
+  where setup keeps +0.069 ns at the slow corner on its own extraction and
   hold is met. Power with fill was not computed.
 - The IR analysis leaves out the pads' own current, and ``IOVDD`` and
   ``IOVSS`` were not analysed. The power figures leave out glitch power,
   because the activity comes from a simulation without cell delays.
-- The RTL check proves the next state of 4,619 of 4,850 registers, and the
-  other 231 rest on 64 random runs of 20,000 cycles. Mutants that the ports cannot
+- The RTL check proves the next state of 4,622 of 4,850 registers, and the
+  other 228 rest on 64 random runs of 20,000 cycles. Mutants that the ports cannot
   show are left, and the testbench cannot observe the guard around
   ``A_BIST_EN`` at the ports.
 - The timing models cover the functional mode only. The bist mode has the

@@ -146,3 +146,85 @@ The path runs from the write buffer's ``slot_valid[2]`` to bank 4's enable,
 the class that the fill keep-away was made for. The SPI write race had
 +0.274 ns at the fast corner. The grade's layout needs another iteration,
 and its strict antenna check had not ended.
+
+Second layouts
+--------------
+
+The scan reorder now gives a lockup latch whose run has no leaf with room
+the nearest leaf with room below the full leaf's parent, reached through
+buffers only, so that it keeps the clock edge and no gate lies between. At
+85 MHz two of the four latches moved to a sibling leaf without loads, and
+the ``in_clk`` leaf drives 8 pins (t6). The 85 MHz part needs nothing else:
+sign-off's electrical check passed on its quick run, with setup +0.305 ns
+and hold +0.068 ns (+0.311 ns and +0.063 ns on t5).
+
+The grade's second layout (t6) read setup -0.075 ns at the slow corner on
+the stage's own extraction, again from the write buffer to bank 4's enable,
+with two weak gates on the long enable net taking 1.15 ns and 1.05 ns. The
+routed ECO stage gained a setup pass at the slow corner for the functional
+and BIST modes, which repairs on the routed wires and routes the touched
+nets again. Its first run made things worse::
+
+  [INFO RCX-0910] Routed: setup slack -2.839, total -82.915, hold slack -0.246
+  mode func, slow corner, after: worst slack max -2.831
+
+The repair extracts every net itself and took each port net with its bond
+pad's metal, about 1.9 pF, so every input and clock port arrived 2 ns late,
+and it resized 64 cells against misses that sign-off does not see. The
+stage now takes the bond pads off their port nets, clock ports included,
+while it repairs, and starts again from the router's own database. Its
+extraction has no capacitance factor for the slow corner and read the worst
+paths 0.19 ns better than the stage's timing (0.114 ns against -0.075 ns),
+so the grade asks it for 0.45 ns where the stage wants 0.25 ns (t7).
+
+The repair then resized and swapped cells on the enable path and left
+setup at +0.189 ns on the stage's timing. The decap check found one gap of
+four sites that the repair had opened and filled with filler cells, so the
+stage now gives such gaps decap cells (t8).
+
+=====  ======================================  ==========================================
+run    change                                  result
+=====  ======================================  ==========================================
+t6     lockup latches on a sibling leaf        85 MHz: ``in_clk`` leaf at 8 pins,
+                                               electrical passed; grade: -0.075 ns
+                                               before the routed ECO
+t7     routed setup ECO in the grade, bond     grade +0.189 ns (stage), +0.175 ns
+       pads off the port nets, 0.45 ns asked   (sign-off slack), fill timing check
+                                               +0.146 ns with fill; one gap without
+                                               decap
+t8     decap in the gaps that the ECO opens    grade: decap in all 13,823 gaps, slacks
+                                               as in t7
+=====  ======================================  ==========================================
+
+Sign-off of the second layouts
+------------------------------
+
+The call of ``make signoff SIGNOFF_FLAGS=--record`` started at commit
+574814c rebuilt t6's 85 MHz layout (GDS SHA-256 a70a80bc...) and ran the
+whole sign-off in 1 h 57 min::
+
+  PASS  electrical   28 of 28 items passed, 662 s
+  PASS  slack        63 of 63 items passed, 666 s
+  PASS  drc          3 of 3 items passed, 6140 s
+  PASS  mutants      2 of 2 items passed, 6605 s
+  SIGNOFF PASS cuanza: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.305 ns at the slow corner, hold +0.068 ns at the fast corner and
+shift setup +3.727 ns; LVS matched 25 of 25, and the bench, mutants (29 of
+30 and 17 of 20) and coverage are those of t5. The own checks that follow
+passed: fill timing +0.069 ns at the slow corner with the fill (own
+extraction), the SPI write race +2.189 ns at the fast corner, current
+density 26.0%, spare cells 227.3 um worst, decap in all 14,273 gaps, and
+the strict antenna deck 0 markers in 31 rules.
+Later commits change the grade's settings, the routed ECO stage, which
+repairs nothing on this layout, and the decap step's instance names; the
+layout rebuilt from commit 0470f13 gave the same GDS byte for byte.
+
+On the grade's t8 layout (GDS SHA-256 e5e3fd19...) the own checks passed in
+calls of their own: fill timing +0.146 ns at the slow corner with the fill
+(+0.182 ns without), the SPI write race +0.281 ns at the fast corner, spare
+cells 225.5 um worst, decap in all 13,823 gaps, the strict antenna deck 0
+markers, and the four-state, scan, BIST, TopMetal2 and floorplan checks.
+The sign-off command's run of its electrical, slack, clocks, crossings, sdc
+and constrained checks passed all six (setup +0.175 ns, hold +0.098 ns).
+

@@ -62,3 +62,8 @@ revision2 t5 85 MHz whole run on record,whole signoff,0.311,0.000,0.063,0,0,6236
 revision2 t5 85 MHz with fill,fill timing,0.078,,0.089,,,623680
 revision2 t5 100 MHz,detailed route,0.021,0.000,0.101,,,
 revision2 t5 100 MHz with fill,fill timing,-0.126,,0.102,,,
+revision2 t6 85 MHz whole run on record,whole signoff,0.305,0.000,0.068,0,0,623600
+revision2 t6 85 MHz with fill,fill timing,0.069,,0.089,,,623600
+revision2 t6 100 MHz before the routed ECO,detailed route,-0.075,,0.103,,,
+revision2 t8 100 MHz,sign-off slack,0.175,0.000,0.098,,,628724
+revision2 t8 100 MHz with fill,fill timing,0.146,,0.095,,,628724

@@ -1,19 +1,19 @@
 name,figure,value
 cuanza,bench_conflict_free_stalls,0
 cuanza,bench_sustained_rate,0.9998
-cuanza,cell_area_um2,623680
+cuanza,cell_area_um2,623600
 cuanza,core_area_um2,8.99118e+06
 cuanza,die_area_um2,1.35424e+07
 cuanza,excepted_endpoints,886
 cuanza,exceptions,14
-cuanza,hold_slack_ns,0.062662
+cuanza,hold_slack_ns,0.068081
 cuanza,max_delays_ns,65
 cuanza,period_ns,11.764
-cuanza,power_mw,131.47
-cuanza,setup_slack_ns,0.311253
+cuanza,power_mw,131.464
+cuanza,setup_slack_ns,0.304603
 cuanza,synth_cells,30324
 cuanza,timed_endpoints,54385
-cuanza,wire_length_um,3.06799e+06
+cuanza,wire_length_um,3.06817e+06
 cuanza-eco,bench_conflict_free_stalls,0
 cuanza-eco,bench_sustained_rate,0.9998
 cuanza-eco,cell_area_um2,627726

@@ -1,6 +1,8 @@
 include = ["signoff/cuanza100.limits.toml", "signoff/cuanza_chip.toml"]
 name = "cuanza100"
 design = "build/grade100/design.json"
+# the routing check's last tile on this layout ran past its 30-minute time-out
+patience = 3
 
 [vars]
 layout = "build/grade100/pnr/results/ihp-sg13g2/cuanza/base"

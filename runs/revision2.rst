@@ -228,3 +228,20 @@ markers, and the four-state, scan, BIST, TopMetal2 and floorplan checks.
 The sign-off command's run of its electrical, slack, clocks, crossings, sdc
 and constrained checks passed all six (setup +0.175 ns, hold +0.098 ns).
 
+The grade's whole sign-off run on record (``make signoff-run`` with the
+grade's settings and ``SIGNOFF_FLAGS=--record``, started at commit 0470f13
+when the 85 MHz call reached its own checks) took 2 h 7 min and passed every
+check but one::
+
+  PASS  slack        63 of 63 items passed, 2200 s
+  PASS  drc          3 of 3 items passed, 7204 s
+  ERROR routing      4 of 5 items passed, 7634 s
+          error rules: openroad had not finished after 30 minutes (patience = 3 triples every time-out)
+  SIGNOFF FAIL cuanza100 (not signed off): 28 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing check runs the router's rule checker over the layout in tiles,
+one after another, and its fourth tile (46-1) ran past its time-out; the
+85 MHz run's tile of the same name took 39 minutes. Setup was +0.175 ns,
+hold +0.098 ns, power 142.5 mW, bench 17 of 17, LVS 25 of 25 and DRC 0.
+The grade's configuration now has ``patience = 3``.
+

@@ -31,16 +31,16 @@ cuanza-eco,timed_endpoints,49415
 cuanza-eco,wire_length_um,3.06011e+06
 cuanza100,bench_conflict_free_stalls,0
 cuanza100,bench_sustained_rate,1
-cuanza100,cell_area_um2,626004
+cuanza100,cell_area_um2,628724
 cuanza100,core_area_um2,8.99118e+06
 cuanza100,die_area_um2,1.35424e+07
 cuanza100,excepted_endpoints,870
-cuanza100,exceptions,17
-cuanza100,hold_slack_ns,0.09109
+cuanza100,exceptions,16
+cuanza100,hold_slack_ns,0.097825
 cuanza100,max_delays_ns,65
 cuanza100,period_ns,10
-cuanza100,power_mw,142.454
-cuanza100,setup_slack_ns,0.260347
-cuanza100,synth_cells,30012
-cuanza100,timed_endpoints,49001
-cuanza100,wire_length_um,3.12645e+06
+cuanza100,power_mw,142.508
+cuanza100,setup_slack_ns,0.174912
+cuanza100,synth_cells,30152
+cuanza100,timed_endpoints,53937
+cuanza100,wire_length_um,3.10791e+06

@@ -243,5 +243,10 @@ The routing check runs the router's rule checker over the layout in tiles,
 one after another, and its fourth tile (46-1) ran past its time-out; the
 85 MHz run's tile of the same name took 39 minutes. Setup was +0.175 ns,
 hold +0.098 ns, power 142.5 mW, bench 17 of 17, LVS 25 of 25 and DRC 0.
-The grade's configuration now has ``patience = 3``.
+The grade's configuration now has ``patience = 3``. A second whole run on
+record, started at commit 9125cb4 with ten jobs, had passed 25 checks after
+69 minutes, and its routing check was on its third tile (the first two took
+18 and 23 minutes), when it was stopped, because it could not end within
+this work. The current density check was not run on
+this layout, since the second run emptied the first one's IR results.
 

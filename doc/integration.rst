@@ -521,9 +521,9 @@ power,ir`` on the same routed layout).
 
 The input bus carries at most 80 Msample/s (16-bit samples at 40 MHz DDR),
 0.80 a cycle at 100 MHz, so without bank conflicts the grade takes every
-sample of the full input rate with margin. Bank conflicts and long carries
-slow the grade as they slow the 85 MHz part (Cuanza-HLC interface, section
-Input bus). A rate of 85 Msample/s at the pins would need ``in_clk`` at
+sample of the full input rate with margin. Bank conflicts and long resolved
+runs of pending words slow the grade as they slow the 85 MHz part (Cuanza-HLC
+interface, section Input bus). A rate of 85 Msample/s at the pins would need ``in_clk`` at
 42.5 MHz or faster, for which the input is not timed.
 
 Not checked

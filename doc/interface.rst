@@ -138,21 +138,24 @@ that falling edge. A sample with ``in_valid`` low is skipped, and so is its
 ``in_first``. A pair with no valid sample is not written. ``in_clk`` may stop
 between samples, but a valid sample captured at a rising edge is written only
 at the next falling edge. The FIFO sees the core's reads through a
-synchronizer that ``in_clk`` itself clocks, so the first pair written at a
-falling edge after a stop of ``in_clk`` is checked against the FIFO as it
-stood before the stop. A source that must lose nothing across a stop sends
-that pair with ``in_valid`` low at both its edges, which after a stop at the
-high level means the rising edge before the stop.
+synchronizer that ``in_clk`` itself clocks, so each pair is checked against
+the FIFO as it stood at the previous falling edge of ``in_clk``, whatever the
+core has read since: a pair that follows one that filled the FIFO is dropped,
+and after a stop the first pair is checked against the FIFO as it stood
+before the stop. A source that must lose nothing across a stop sends that
+pair with ``in_valid`` low at both its edges, which after a stop at the high
+level means the rising edge before the stop.
 
 Without bank conflicts the core takes one sample per ``clk`` cycle from the
 FIFO, and keeps up with the full input rate of 80 Msample/s (0.941 per
 ``clk`` cycle) as long as ``out_ready`` stays high. Where consecutive table
 samples update different entries of one bank, the core slows to one sample
-every two cycles, and at the full input rate the FIFO can overflow. A carry
-that resolves a run of more than about 40 pending words stalls the pipeline
-for about one cycle a word (Cuanza-HLC specification, section Buffer depths),
-with the same effect. A pair that finds the FIFO full is dropped, and each of
-its valid samples is counted in ``OVERFLOW_COUNT``.
+every two cycles, and at the full input rate the FIFO can overflow. A run of
+more than about 40 pending words (words of all ones that a later carry could
+still change) stalls the pipeline for about one cycle a word once a carry or
+the next word that is not all ones resolves it (Cuanza-HLC specification,
+section Buffer depths), with the same effect. A pair that finds the FIFO full
+is dropped, and each of its valid samples is counted in ``OVERFLOW_COUNT``.
 
 ``in_first`` marks the first sample of each line, ``s(y,0,0)``. Each line
 carries ``NZ`` bands of ``NX`` columns, band 0 first. A sample enters a frame

@@ -486,7 +486,7 @@ buffer              depth                reason
 input FIFO          16 entries of two    at the full DDR rate (0.941 samples a core cycle)
                     samples              it rides out a stall of about 35 cycles. Bank
                                          conflicts, which halve the core's rate, and a
-                                         carry through a long run (below) can overflow it
+                                         long resolved run (below) can overflow it
 write buffer        4 updates            merging keeps runs of one key from filling it.
                                          Each bank takes one entry a cycle, so updates to
                                          different entries of one bank fill it, and it

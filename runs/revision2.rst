@@ -247,6 +247,28 @@ The grade's configuration now has ``patience = 3``. A second whole run on
 record, started at commit 9125cb4 with ten jobs, had passed 25 checks after
 69 minutes, and its routing check was on its third tile (the first two took
 18 and 23 minutes), when it was stopped, because it could not end within
-this work. The current density check was not run on
-this layout, since the second run emptied the first one's IR results.
+this work.
+
+The third whole run on record came from one call of ``make signoff-100
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``, started at commit 5729b1e, with
+nothing else running beside it. The call rebuilt the layout, the same GDS
+byte for byte (e5e3fd19...), and the sign-off run passed in 43 minutes::
+
+  PASS  slack        63 of 63 items passed, 185 s
+  PASS  lvs          25 of 25 items passed, 2278 s
+  PASS  drc          3 of 3 items passed, 2512 s
+  PASS  routing      5 of 5 items passed, 2568 s
+  SIGNOFF PASS cuanza100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing check's four tiles took 7, 9, 9 and 11 minutes (37, 37-1, 46,
+46-1), against the 30 minutes that the first run's tile 46-1 ran past
+beside the 85 MHz call's own checks. Setup +0.175 ns, hold +0.098 ns,
+output setup +0.495 ns, shift setup +3.432 ns, power 142.5 mW, IR drop
+0.41% on VDD at the workload's power, mutants 29 of 30 and 17 of 20; the
+figures on record are the first run's, unchanged. Every own check of the
+call passed: fill timing +0.146 ns at the slow corner with the fill
+(+0.182 ns without), the SPI write race +0.281 ns at the fast corner,
+current density 29.7% at 1.25 times (VSS, Metal1, at a decap cell), spare
+cells 225.5 um, decap in all 13,823 gaps, and the scan, BIST, four-state,
+TopMetal2, floorplan and strict antenna checks.
 

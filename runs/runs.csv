@@ -68,3 +68,4 @@ revision2 t6 100 MHz before the routed ECO,detailed route,-0.075,,0.103,,,
 revision2 t8 100 MHz,sign-off slack,0.175,0.000,0.098,,,628724
 revision2 t8 100 MHz with fill,fill timing,0.146,,0.095,,,628724
 revision2 t8 100 MHz whole run on record,whole signoff,0.175,0.000,0.098,0,0,628724
+revision2 t8 100 MHz whole run on record (third),whole signoff,0.175,0.000,0.098,0,0,628724
